@@ -1,0 +1,166 @@
+// Received calendar of one output
+
+module fc_rx_calendar (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        enable,
+  input  logic [10:0] length,
+
+  input  logic        cal_valid,
+  input  logic        cal_first,
+  input  logic [15:0] cal_status,
+
+  output logic        read_enable,
+  output logic [6:0]  read_address,
+  input  logic [63:0] read_data,
+
+  output logic [63:0] channel_status,
+  output logic [15:0] ignored_count,
+  output logic        reading
+);
+
+  logic        synced;
+  logic [5:0]  word_index;
+  logic        word_beyond;
+  logic [5:0]  next_index;
+  logic        next_beyond;
+  logic [11:0] remaining;
+  logic        accept;
+  logic        ignore;
+  logic [15:0] slot_in_length;
+
+  logic        second_pending;
+  logic [7:0]  second_bits;
+  logic [7:0]  second_mask;
+  logic [7:0]  read_bits;
+  logic [7:0]  read_mask;
+
+  logic        data_valid;
+  logic [7:0]  data_bits;
+  logic [7:0]  data_mask;
+
+  logic        row_valid;
+  logic [63:0] row_data;
+  logic [7:0]  row_bits;
+  logic [7:0]  row_mask;
+
+  // Number the word from the latest first
+  always_comb begin
+    if (cal_first) begin
+      next_index = '0;
+      next_beyond = 1'b0;
+    end else begin
+      next_index = word_index + 6'd1;
+      next_beyond = word_beyond || word_index == 6'd63;
+    end
+  end
+
+  // Mark the slots of the word below the length
+  assign remaining = {1'b0, length} - {2'b00, next_index, 4'b0000};
+
+  always_comb begin
+    for (int slot = 0; slot < 16; slot++) begin
+      slot_in_length[slot] = !remaining[11] && remaining > 12'(slot);
+    end
+  end
+
+  assign accept = enable && cal_valid && (synced || cal_first) && !next_beyond && slot_in_length[0];
+  assign ignore = enable && cal_valid && !accept;
+
+  // Track the calendar position
+  always_ff @(posedge clk) begin
+    if (reset || !enable) begin
+      synced <= 1'b0;
+      word_index <= '0;
+      word_beyond <= 1'b0;
+    end else if (cal_valid && (synced || cal_first)) begin
+      synced <= 1'b1;
+      word_index <= next_index;
+      word_beyond <= next_beyond;
+    end
+  end
+
+  // Count ignored words
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ignored_count <= '0;
+    end else if (ignore && ignored_count != 16'hffff) begin
+      ignored_count <= ignored_count + 16'd1;
+    end
+  end
+
+  // Read the two rows of an accepted word
+  always_ff @(posedge clk) begin
+    if (reset || !enable) begin
+      read_enable <= 1'b0;
+      second_pending <= 1'b0;
+    end else if (second_pending) begin
+      read_enable <= 1'b1;
+      second_pending <= 1'b0;
+    end else begin
+      read_enable <= accept;
+      second_pending <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (second_pending) begin
+      read_address <= {read_address[6:1], 1'b1};
+      read_bits <= second_bits;
+      read_mask <= second_mask;
+    end else begin
+      read_address <= {next_index, 1'b0};
+      read_bits <= cal_status[7:0];
+      read_mask <= slot_in_length[7:0];
+      second_bits <= cal_status[15:8];
+      second_mask <= slot_in_length[15:8];
+    end
+  end
+
+  // Align the slot bits with the read data
+  always_ff @(posedge clk) begin
+    if (reset || !enable) begin
+      data_valid <= 1'b0;
+      row_valid <= 1'b0;
+    end else begin
+      data_valid <= read_enable;
+      row_valid <= data_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_bits <= read_bits;
+    data_mask <= read_mask;
+    if (data_valid) begin
+      row_data <= read_data;
+      row_bits <= data_bits;
+      row_mask <= data_mask;
+    end
+  end
+
+  // Apply the row to the channel status, the later slot winning
+  always_ff @(posedge clk) begin
+    if (reset || !enable) begin
+      channel_status <= '1;
+    end else if (row_valid) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        if (row_mask[slot] && row_data[8*slot+7]) begin
+          channel_status[row_data[8*slot +: 6]] <= row_bits[slot];
+        end
+      end
+    end
+  end
+
+  assign reading = enable || read_enable || second_pending;
+
+`ifndef SYNTHESIS
+  // Check the calendar word spacing
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(cal_valid && second_pending))
+        else $error("fc_rx_calendar: calendar words closer than two cycles");
+    end
+  end
+`endif
+
+endmodule

@@ -1,0 +1,99 @@
+// Flow-control map
+
+module switch_fc_map (
+  input  logic              clk,
+  input  logic              reset,
+
+  input  logic [7:0]        table_enable,
+  input  logic [7:0][10:0]  table_length,
+  output logic [7:0]        table_reading,
+  output logic [3:0][15:0]  rx_ignored,
+
+  output logic [7:0]        read_enable,
+  output logic [7:0][6:0]   read_address,
+  input  logic [7:0][63:0]  read_data,
+
+  input  logic [3:0]        fc_cal_rx_valid,
+  input  logic [3:0]        fc_cal_rx_first,
+  input  logic [3:0][15:0]  fc_cal_rx_status,
+  input  logic [3:0][3:0]   fc_voq_above,
+  output logic [3:0][5:0]   fc_remap_raddr,
+  input  logic [3:0][8:0]   fc_remap_rdata,
+  input  logic [3:0]        fc_cal_tx_ready,
+  output logic [3:0]        fc_cal_tx_valid,
+  output logic [3:0]        fc_cal_tx_first,
+  output logic [3:0][15:0]  fc_cal_tx_status
+);
+
+  logic [3:0]       cal_rx_valid;
+  logic [3:0]       cal_rx_first;
+  logic [3:0][15:0] cal_rx_status;
+  logic [3:0][3:0]  voq_above;
+  logic [3:0][5:0]  remap_raddr;
+  logic [3:0][8:0]  remap_rdata;
+  logic [3:0]       cal_tx_ready;
+  logic [3:0][63:0] output_status;
+
+  // Register the partition signals in the band
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cal_rx_valid <= '0;
+      cal_tx_ready <= '0;
+    end else begin
+      cal_rx_valid <= fc_cal_rx_valid;
+      cal_tx_ready <= fc_cal_tx_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cal_rx_first <= fc_cal_rx_first;
+    cal_rx_status <= fc_cal_rx_status;
+    voq_above <= fc_voq_above;
+    remap_rdata <= fc_remap_rdata;
+    fc_remap_raddr <= remap_raddr;
+  end
+
+  // Received calendars, tables 0, 2, 4 and 6
+  for (genvar port = 0; port < 4; port++) begin : g_rx
+    fc_rx_calendar u_rx_calendar (
+      .clk            (clk),
+      .reset          (reset),
+      .enable         (table_enable[2*port]),
+      .length         (table_length[2*port]),
+      .cal_valid      (cal_rx_valid[port]),
+      .cal_first      (cal_rx_first[port]),
+      .cal_status     (cal_rx_status[port]),
+      .read_enable    (read_enable[2*port]),
+      .read_address   (read_address[2*port]),
+      .read_data      (read_data[2*port]),
+      .channel_status (output_status[port]),
+      .ignored_count  (rx_ignored[port]),
+      .reading        (table_reading[2*port])
+    );
+  end
+
+  // Transmit calendars, tables 1, 3, 5 and 7
+  for (genvar port = 0; port < 4; port++) begin : g_tx
+    fc_tx_calendar #(
+      .REMAP_LATENCY (4)
+    ) u_tx_calendar (
+      .clk           (clk),
+      .reset         (reset),
+      .enable        (table_enable[2*port+1]),
+      .length        (table_length[2*port+1]),
+      .remap_raddr   (remap_raddr[port]),
+      .remap_rdata   (remap_rdata[port]),
+      .output_status (output_status),
+      .voq_above     (voq_above[port]),
+      .read_enable   (read_enable[2*port+1]),
+      .read_address  (read_address[2*port+1]),
+      .read_data     (read_data[2*port+1]),
+      .cal_ready     (cal_tx_ready[port]),
+      .cal_valid     (fc_cal_tx_valid[port]),
+      .cal_first     (fc_cal_tx_first[port]),
+      .cal_status    (fc_cal_tx_status[port]),
+      .reading       (table_reading[2*port+1])
+    );
+  end
+
+endmodule
