@@ -17,7 +17,7 @@ package ilkn_model_pkg;
   localparam int QUEUE_SETTLE = 24;
 
   // Words that may still leave a transmit calendar after its disable is acknowledged
-  localparam int CAL_DRAIN_WORDS = 12;
+  localparam int CAL_DRAIN_WORDS = 10;
 
   localparam logic [31:0] ID_VALUE = 32'h494C_4B04;
 
@@ -119,6 +119,7 @@ package ilkn_model_pkg;
         for (int q = 0; q < PORTS; q++) begin
           threshold[p][q] = 32;
           queue_state[p][q] = QUEUE_LOW;
+          queue_reaction[p][q] = -1;
           queue_changed[p][q] = now;
         end
         rx_bursts[p] = 0;
@@ -305,7 +306,7 @@ package ilkn_model_pkg;
                        word.data[31:0], word.channel, word.start, word.last, word.bytes, word.error);
     endfunction
 
-    function string find_misplaced(int port, word_t word);
+    function string find_misplaced(word_t word);
       for (int k = 0; k < PORTS * PORTS * CHANNELS; k++)
         foreach (pending[k][n])
           if (pending[k][n].words.size() > 0 && pending[k][n].words[0].data == word.data)
@@ -315,10 +316,10 @@ package ilkn_model_pkg;
       return "no burst of the model";
     endfunction
 
-    function string tx_word(int port, word_t word, longint cycle, output int latency);
+    function string tx_word(int port, word_t word, longint cycle);
       burst_c burst;
       word_t expected;
-      latency = -1;
+      int latency;
       words_out[port]++;
 
       // Start word picks the head of one of this output's queues
@@ -339,7 +340,7 @@ package ilkn_model_pkg;
           end
         if (out_burst[port] == null)
           return $sformatf("unexpected start word (%s), matches %s", describe(word),
-                           find_misplaced(port, word));
+                           find_misplaced(word));
         last_source[port] = out_burst[port].source;
         latency = int'(cycle - out_burst[port].first_cycle);
         if (latency > worst_latency)
@@ -378,14 +379,6 @@ package ilkn_model_pkg;
       int count;
       count = 0;
       for (int k = 0; k < PORTS * PORTS * CHANNELS; k++)
-        count += pending[k].size();
-      return count;
-    endfunction
-
-    function int bursts_pending_for(int destination);
-      int count;
-      count = 0;
-      for (int k = destination * PORTS * CHANNELS; k < (destination + 1) * PORTS * CHANNELS; k++)
         count += pending[k].size();
       return count;
     endfunction
@@ -576,6 +569,8 @@ package ilkn_model_pkg;
 
       // Word order and first marker
       words = (fc_length[table_index] + 15) / 16;
+      if (words == 0)
+        return "calendar word from a transmit table of length 0";
       if (cal_tx_restart[port]) begin
         if (!first)
           return "first word after enabling is not word 0";

@@ -9,7 +9,7 @@ module ilkn_switch_tb;
   localparam real FABRIC_HALF = 1.0;
   localparam real FABRIC_PHASE = 0.313;
   localparam real SETTLE = 0.05;
-  localparam int RESET_REACH = 8;
+  localparam int RESET_REACH = 3;
   localparam int MAX_ERRORS = 10;
   localparam int STARVE_BOUND = 18;
   localparam int XOFF_BOUND = QUEUE_SETTLE;
@@ -365,7 +365,6 @@ module ilkn_switch_tb;
 
   task automatic monitor_ports();
     string message;
-    int latency;
     word_t word;
     for (int p = 0; p < PORTS; p++) begin
 
@@ -426,7 +425,7 @@ module ilkn_switch_tb;
         end else begin
           if (trace)
             note($sformatf("tx%0d %s", p, model.describe(word)));
-          message = model.tx_word(p, word, cycle, latency);
+          message = model.tx_word(p, word, cycle);
           if (message != "")
             fail($sformatf("output %0d: %s", p, message));
           if (word.start && starve_output == p && starve_armed) begin
@@ -974,9 +973,8 @@ module ilkn_switch_tb;
   endtask
 
   task automatic run_random();
+    bring_up();
     for (int phase = 0; phase < 3; phase++) begin
-      if (phase == 0)
-        bring_up();
 
       // Random routes over 16 channels, several sharing an output channel
       for (int p = 0; p < PORTS; p++)
@@ -1037,72 +1035,72 @@ module ilkn_switch_tb;
 
     // Each case twice, on rotated ports, between ordinary bursts
     for (int round = 0; round < 2; round++) begin
-      int a;
-      int b;
-      int c;
-      int d;
-      a = round % PORTS;
-      b = (round + 1) % PORTS;
-      c = (round + 2) % PORTS;
-      d = (round + 3) % PORTS;
+      int first;
+      int second;
+      int third;
+      int fourth;
+      first = round % PORTS;
+      second = (round + 1) % PORTS;
+      third = (round + 2) % PORTS;
+      fourth = (round + 3) % PORTS;
 
       // Over-long burst: truncated at its 8th word, the rest discarded
-      note($sformatf("over-long 12-word burst on port %0d", a));
-      add_burst(a, 8'd1, 12, 20);
+      note($sformatf("over-long 12-word burst on port %0d", first));
+      add_burst(first, 8'd1, 12, 20);
 
       // Missing end followed by a start: closed by a filler
-      note($sformatf("burst without end on port %0d, then a start", b));
-      add_burst(b, 8'd2, 5, 32, 0);
+      note($sformatf("burst without end on port %0d, then a start", second));
+      add_burst(second, 8'd2, 5, 32, 0);
       core_cycles(100);
 
       // Eight words without end
-      note($sformatf("8 words without end on port %0d", d));
-      add_burst(d, 8'd3, 8, 32, 0);
+      note($sformatf("8 words without end on port %0d", fourth));
+      add_burst(fourth, 8'd3, 8, 32, 0);
 
       // Start inside a burst
-      note($sformatf("start word inside a burst on port %0d", c));
-      add_burst(c, 8'd0, 3, 32, 0);
-      add_burst(c, 8'd5, 4, 17);
+      note($sformatf("start word inside a burst on port %0d", third));
+      add_burst(third, 8'd0, 3, 32, 0);
+      add_burst(third, 8'd5, 4, 17);
       core_cycles(100);
 
       // Channel 70 and a disabled entry: dropped whole
       note("bursts on channels 70 and 200 and on a disabled entry");
-      add_burst(a, 8'd70, 3, 32);
-      add_burst(b, 8'd40, 10, 32);
-      add_burst(c, 8'd200, 1, 5);
+      add_burst(first, 8'd70, 3, 32);
+      add_burst(second, 8'd40, 10, 32);
+      add_burst(third, 8'd200, 1, 5);
       core_cycles(100);
 
       // End words with bytes 0 and above 32
       note("end words with bytes 0, 33 and 63");
-      add_burst(a, 8'd4, 2, 0);
-      add_burst(b, 8'd5, 1, 33);
-      add_burst(d, 8'd6, 4, 63);
+      add_burst(first, 8'd4, 2, 0);
+      add_burst(second, 8'd5, 1, 33);
+      add_burst(fourth, 8'd6, 4, 63);
 
       // Stray words
-      note($sformatf("stray words on port %0d", d));
-      data = {~src_data[d][255:32], burst_tag(d, 8'd7)};
-      add_word(d, data, 8'd7, 0, 0, 32, 0);
-      add_word(d, ~data, 8'd7, 0, 1, 32, 0);
+      note($sformatf("stray words on port %0d", fourth));
+      data = {~src_data[fourth][255:32], burst_tag(fourth, 8'd7)};
+      add_word(fourth, data, 8'd7, 0, 0, 32, 0);
+      add_word(fourth, ~data, 8'd7, 0, 1, 32, 0);
       core_cycles(150);
 
       // Link stop in mid-burst while the other ports keep running
-      note($sformatf("port %0d stops for 120 cycles after 3 words of a burst to output 1", c));
-      src_on[c] = 0;
-      wait_port_sent(c, 400);
-      add_burst(c, 8'd1, 3, 32, 0);
-      wait_port_sent(c, 100);
+      note($sformatf("port %0d stops for 120 cycles after 3 words of a burst to output 1", third));
+      src_on[third] = 0;
+      wait_port_sent(third, 400);
+      add_burst(third, 8'd1, 3, 32, 0);
+      wait_port_sent(third, 100);
       for (int p = 0; p < PORTS; p++)
         words_before[p] = model.words_out[p];
       core_cycles(120);
       for (int p = 0; p < PORTS; p++)
         if (model.words_out[p] == words_before[p])
-          fail($sformatf("output %0d sent nothing while port %0d was stopped", p, c));
+          fail($sformatf("output %0d sent nothing while port %0d was stopped", p, third));
 
       // The rest of the cut burst arrives late and is discarded
-      data = {~src_data[c][255:32], burst_tag(c, 8'd1)};
-      add_word(c, data, 8'd1, 0, 0, 32, 0);
-      add_word(c, ~data, 8'd1, 0, 1, 32, 0);
-      src_on[c] = 1;
+      data = {~src_data[third][255:32], burst_tag(third, 8'd1)};
+      add_word(third, data, 8'd1, 0, 0, 32, 0);
+      add_word(third, ~data, 8'd1, 0, 1, 32, 0);
+      src_on[third] = 1;
       core_cycles(300);
     end
 
@@ -1437,6 +1435,19 @@ module ilkn_switch_tb;
       ahb_write(remap_address(3, c), {15'h0, 1'b1, 6'h0, 2'(c), 2'b00, 6'(c)});
     for (int c = 0; c < 8; c++)
       ahb_check(remap_address(3, c));
+
+    // Tables enabled with length 0: received words ignored and counted, no transmit words
+    note("calendars enabled with length 0");
+    pulse_core_reset(16);
+    wait_core_ready();
+    set_tables(8'h03);
+    send_cal_rx(0, 1, 16'hFFFF);
+    send_cal_rx(0, 0, 16'hFFFF);
+    core_cycles(100);
+    counters_quiet = 1;
+    ahb_check(16'h0040);
+    counters_quiet = 0;
+    set_tables(8'h00);
   endtask
 
   task automatic run_resets();
@@ -1459,7 +1470,24 @@ module ilkn_switch_tb;
 
     // Core reset in mid-traffic, with words offered at once after it
     note("core reset in mid-traffic");
-    pulse_core_reset(24);
+    core_reset_request = 1;
+    for (int n = 0; n < 40; n++) begin
+      read_status(value);
+      if (value[0])
+        break;
+    end
+    if (!value[0])
+      fail("STATUS bit 0 does not show the core reset");
+
+    // Configuration during the core reset
+    note("core-domain access and table write during the core reset");
+    expect_error(1, remap_address(0, 1), 32'h1_0101);
+    expect_error(0, remap_address(0, 1), 0);
+    write_table_row(3, 5, 64'hDEAD_BEEF_0123_4567);
+    core_reset_request = 0;
+    core_cycles(1);
+
+    // Core-domain reads from the first cycle after the reset
     served = 0;
     for (int n = 0; n < 40 && served == 0; n++) begin
       ahb_access(0, remap_address(0, 1), 0, 3'd2, 0, rdata, error, waits, aborted);
@@ -1477,6 +1505,8 @@ module ilkn_switch_tb;
     ahb_check(threshold_address(2, 3));
     ahb_check(remap_address(3, 7));
     ahb_check(table_address_of(1, 0, 0));
+    ahb_check(table_address_of(3, 5, 0));
+    ahb_check(table_address_of(3, 5, 1));
     core_cycles(100);
     if (model.rx_dropped[0] + model.rx_dropped[1] + model.rx_dropped[2] + model.rx_dropped[3] == 0)
       fail("no burst was offered after the core reset");
@@ -1617,6 +1647,9 @@ module ilkn_switch_tb;
     if (!value[1])
       fail("STATUS does not show BIST busy after the start");
     expect_error(1, 16'h0008, 1);
+    expect_error(1, 16'h0010, 0);
+    expect_error(1, table_address_of(4, 9, 1), 32'h55);
+    expect_error(0, table_address_of(7, 0, 0), 0);
     polls = 0;
     do begin
       core_cycles(200);
@@ -1687,9 +1720,10 @@ module ilkn_switch_tb;
     errors = 0;
     cycle = 0;
     watchdog_cycles = 40000;
-    rst_core_n = 1'b0;
+    // Start with rst_core_n high so that the power-up reset has a falling edge
+    rst_core_n = 1'b1;
     core_reset_request = 1;
-    core_reset_cycles = 1;
+    core_reset_cycles = 0;
     ahb_hresetn = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
@@ -1704,7 +1738,6 @@ module ilkn_switch_tb;
     starve_output = -1;
     finished = 0;
     trace = 0;
-    core_reset_cycles = 1;
     outputs_live = 0;
     counters_quiet = 0;
     measure_on = 0;

@@ -1,7 +1,7 @@
 // Switch port partition
 
 module ilkn_port #(
-  parameter int DESC_DEPTH = 16
+  parameter int DESC_DEPTH = 8
 ) (
   input  logic         clk_core,
   input  logic         rst_sync_n,

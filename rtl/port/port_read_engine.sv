@@ -256,9 +256,22 @@ module port_read_engine (
   assign engine_idle = !active && !grant_in && !stage_valid && !xbar_out_valid;
 
 `ifndef SYNTHESIS
+  // Hold the checks off until the first reset, because every flop starts at a random value
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check the band's commands against the queues
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_on && !reset) begin
       assert (!(grant_in && !head_valid[grant_queue_in]))
         else $error("port_read_engine: grant for empty queue %0d", grant_queue_in);
       assert (!(first_in && (!grant_in || run_in)))

@@ -79,7 +79,7 @@ module port_remap (
   end
 
   // A second write inside this window would change the data at a gated edge
-  write_spacing_check : assert property (@(posedge clk) disable iff (reset) write_request |-> !write_pending && !write_strobe);
+  write_spacing_check : assert property (@(posedge clk) disable iff (reset) !(write_request && (write_pending || write_strobe)));
 
   // Read ports
   assign lookup_entry = table_entry[lookup_channel];

@@ -335,9 +335,22 @@ module port_voq #(
   end
 
 `ifndef SYNTHESIS
+  // Hold the checks off until the first reset, because every flop starts at a random value
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check the receive stage against admission
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_on && !reset) begin
       assert (!(starting && !voq_admit[wr_queue]))
         else $error("port_voq: start word for queue %0d without admission", wr_queue);
       assert (!(wr_valid && !wr_start && !stream_open))

@@ -154,9 +154,22 @@ module fc_rx_calendar (
   assign reading = enable || read_enable || second_pending;
 
 `ifndef SYNTHESIS
+  // Hold the checks off until the first reset, because every flop starts at a random value
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check the calendar word spacing
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_on && !reset) begin
       assert (!(cal_valid && second_pending))
         else $error("fc_rx_calendar: calendar words closer than two cycles");
     end

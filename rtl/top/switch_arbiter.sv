@@ -481,9 +481,22 @@ module switch_arbiter (
   end
 
 `ifndef SYNTHESIS
+  // Hold the checks off until the first reset, because every flop starts at a random value
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check that every output takes tokens from one input at a time
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_on && !reset) begin
       for (int target = 0; target < 4; target++) begin
         int senders;
         int holders;

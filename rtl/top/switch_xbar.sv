@@ -85,9 +85,22 @@ module switch_xbar (
   assign out_valid = output_valid;
 
 `ifndef SYNTHESIS
+  // Hold the checks off until the first reset, because every flop starts at a random value
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check that the arbiter sends at most one input to each output
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_on && !reset) begin
       for (int destination = 0; destination < 4; destination++) begin
         assert ($onehot0(select[destination]))
           else $error("crossbar: inputs %b collide on output %0d", select[destination], destination);
