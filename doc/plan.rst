@@ -1,0 +1,541 @@
+Interlaken channel switch
+=========================
+
+The switch joins four 200G Interlaken interfaces on a line-card aggregation
+chip. Each port moves one 32-byte word per core cycle in each direction, which
+is 288 Gb/s at 1.125 GHz. Each port is served by a partition, ``ilkn_port``,
+hardened once and placed four times. The partitions sit around a central band
+at the top level, ``ilkn_switch``, which holds the crossbar, the matching
+arbiter, the flow-control map and the AHB-Lite configuration port. The kit is
+ASAP7, and the flow runs Yosys and OpenROAD from make.
+
+Plain input FIFOs saturate near 0.59 of the line rate because of head-of-line
+blocking, while one queue per output with round-robin matching does not (see
+"Switching devices of matrix VLSI multiprocessors", the section on buffer
+placement and the VOQ switch). The switch is therefore input-queued with
+virtual output queues and a central matching arbiter. Its ports and registers
+are specified in the interface description.
+
+Names
+-----
+
+===================== =====================================================
+Kind                  Names
+===================== =====================================================
+Levels                ``ilkn_port`` (partition), ``ilkn_switch`` (top)
+Partition instances   ``u_port0`` (northwest, R0), ``u_port1`` (northeast,
+                      R0), ``u_port2`` (southwest, MX), ``u_port3``
+                      (southeast, MX)
+Clocks                ``clk_core`` 1.125 GHz (888 ps), ``clk_fabric``
+                      500 MHz, asynchronous to each other
+Modes                 ``func``, ``scan_shift`` (both clocks at 100 MHz)
+Resets                ``rst_core_n`` (asynchronous, synchronized inside),
+                      ``ahb_hresetn`` (synchronous to ``clk_fabric``)
+Port prefixes         ``p0_`` to ``p3_``, ``ahb_``, ``scan_``
+Sizing parameter      ``DESC_DEPTH``, descriptor entries per queue
+Macro                 ``fakeregfile_128x64`` behind the wrapper
+                      ``sram_2p_128x64``
+Flow-control tables   ``u_fc_table0`` to ``u_fc_table7``
+===================== =====================================================
+
+Port partition
+--------------
+
+A burst passes the units of the partition in this order.
+
+Receive stage
+   The stream is registered at the outer edge, checked for framing and
+   channel, and looked up in the remap table. The table has 64 entries
+   (enable, output port, output channel) in flip-flops, clock-gated on
+   configuration writes. The entry is latched at the start word and used for
+   the whole burst. Malformed bursts are closed at the faulty word with an
+   error flag, as the interface description lays down.
+
+Virtual output queues
+   There are four queues, one per output port including the partition's own.
+   Each owns a 64-word ring in the buffer (queues 0 and 1 in bank 0, queues 2
+   and 3 in bank 1) and a descriptor FIFO of ``DESC_DEPTH`` entries. A burst
+   is admitted at its start word only when its queue has room for 8 words and
+   a free descriptor. Otherwise ``rx_ready`` falls and the whole input waits.
+   Each queue has a fill threshold that raises ``voq_above[j]``.
+
+Buffer
+   Two banks of four ``sram_2p_128x64`` macros hold 8 KB. A word is written
+   across the four macros of one bank, slice k of the word into macro slice
+   k. Both macro ports run on ``clk_core``. The macro is 8.36 x 33.6 um, with
+   every signal pin on one long edge on M4 and its supply stripes on M4. Its
+   Liberty is typical only (218 ps clock to output, 50 ps setup and hold), so
+   sign-off derates it by 10%. The kit's simulation model has other pins than
+   the Liberty, so the project uses its own model ``fakeregfile_128x64`` with
+   two clocks and a bit write mask. It returns X when a read meets a write to
+   the same row.
+
+Requests
+   A queue requests its output as soon as the first word of its head burst is
+   written (cut-through). The request carries the number of complete bursts
+   waiting (up to four), their word counts, whether the head is still open,
+   and an occupancy class (fill in eighths of the ring, 0 to 7).
+
+Read engine
+   On a grant it pops one descriptor and reads that burst one word per cycle
+   onto the crossbar bus, pausing while the arbiter stalls it. It never reads
+   a word that has not been written. If the writer is behind, it sends an
+   idle cycle.
+
+Transmit stage
+   The crossbar's words enter a transmit buffer and leave on the transmit
+   stream. ``tx_ready`` may fall in any cycle for any time. The buffer is two
+   stall loops deep (see `Transmit buffer depth`_).
+
+Calendar pass-through
+   ``cal_rx_*`` is registered at the outer edge and forwarded to the band.
+   ``cal_tx_*`` comes back from the band and is registered out at the outer
+   edge. All port pins of a partition thus stay on its outer edge.
+
+Configuration, counters and BIST
+   The partition decodes its 1 KB window of the register map on the
+   core-domain configuration bus, keeps its counters, and runs a March test
+   over its eight macros.
+
+All inner-edge and outer-edge ports of the partition are registered inside it,
+except ``tx_ready`` and ``cal_tx_ready``. These drive the load enables of
+their output registers directly, because a word moves at the edge where valid
+and ready are both high, and a registered ready would repeat or lose a word.
+The inner edge carries ``xbar_out_*`` and ``xbar_in_*`` (about 280 bits each),
+``arb_*``, ``fc_*``, ``cfg_*``, ``bist_*``, the reset ``rst_sync_n``, the clock
+and the scan ports.
+
+Top level
+---------
+
+Crossbar
+   A 4x4 crossbar that switches whole bursts. Each input bus is registered in
+   the band, each output has a 4:1 select driven by the destination field of
+   the registered words, and the result is registered again before it leaves
+   for the destination partition.
+
+Matching arbiter
+   In each cycle it runs one iteration of request, grant and accept over the
+   free outputs and free inputs. Grant and accept prefer the highest occupancy
+   class, and round-robin pointers (one per output for grant, one per input
+   for accept) choose among equals. A pointer moves only when its grant is
+   accepted. A match holds for a whole burst. The arbiter tracks the grants
+   that the partition's requests do not reflect yet, grants only against a
+   burst that those requests still show waiting, and grants an open head only
+   when none are outstanding. For a counted burst it frees the pair in the
+   cycle of its last word, so the next burst on that output follows without
+   a bubble. A queue that has been passed over by 16 bursts is ranked above
+   every class, and its input and output are reserved as each becomes free
+   until the two are matched. An input whose output's transmit buffer is
+   nearly full is stalled.
+
+Flow-control map
+   Eight ``sram_2p_128x64`` tables, one per port and direction, are written on
+   ``clk_fabric`` through their write port and read on ``clk_core``. A row
+   holds eight one-byte slots, so a 16-slot control word reads two rows and a
+   calendar can be 1024 slots long. The received direction turns each output's
+   calendar words into the status of its 64 channels. The transmit direction
+   walks each input's 64 channels through the partition's remap read-back
+   port and forms that input's calendar words from the status of each mapped
+   output channel and the fill of its queue.
+
+AHB-Lite port
+   A 32-bit AHB-Lite slave on ``clk_fabric`` holds the fabric registers and
+   writes the tables directly. Accesses to the other registers, and table
+   reads, cross to ``clk_core`` over a four-phase request and acknowledge
+   handshake with two-flop synchronizers. The address and data hold registers
+   have no reset, so a fabric reset never changes a request that the core
+   side is sampling.
+
+Reset and BIST
+   ``rst_core_n`` is synchronized once and distributed through a registered
+   synchronous reset tree into the band and the four partitions. The band's
+   table BIST writes patterns on ``clk_fabric`` and reads and compares them on
+   ``clk_core``, one pass at a time with a handshake between passes.
+
+Pipeline and latency
+--------------------
+
+A burst's first word must leave at most 16 cycles after it arrives when the
+path is uncontended. The table counts ``clk_core`` edges after the edge that
+accepts the first word at the receive pins, as the RTL is built.
+
+=============================================================== =====
+Step                                                            Edges
+=============================================================== =====
+Classification and remap lookup, into the queue write stage     1
+Request, arbiter and grant through the band, buffer read        6
+Band input register, crossbar select, band output register      2
+Transmit input register, output register                        2
+Transfer at the transmit pins                                   1
+Total                                                           12
+=============================================================== =====
+
+The remaining 4 cycles are kept for wire stages that placement may need on the
+long band wires. The ``latency`` bench run measures 12 cycles.
+
+Sizes and margins
+-----------------
+
+Band height
+~~~~~~~~~~~
+
+The crossbar sets the height of the band. Consider a vertical cut between the
+west partitions' inner-edge pin groups and the crossbar at the centre. As
+built, it carries both west partitions' crossbar buses (2 x 546 wires), their
+arbiter wires (2 x 88) and the configuration bus on its way from the AHB port
+to the east partitions (about 110), about 1,380 wires in all. The flow-control
+wires of the west partitions turn west to their tables and do not cross it.
+These wires run east and west, on the horizontal layers M4 and M6 only,
+because M2 is taken by the cells and M8 by the power mesh. About 70% of the
+tracks are counted as usable after vias, pin access and straps.
+
+=========== ============== ============== ============= ======
+Band height M4 (48 nm)     M6 (64 nm)     Usable (70%)  Demand
+=========== ============== ============== ============= ======
+40 um       833            625            1,020         135%
+60 um       1,250          937            1,530         90%
+=========== ============== ============== ============= ======
+
+The band is 60 um tall. Because the margin is small, nothing else in the band
+may take these tracks. The tables are placed at its ends, any strap added
+there is on M7 to M9, and the top's global-route congestion report is the
+check.
+
+Transmit buffer depth
+~~~~~~~~~~~~~~~~~~~~~
+
+The stall loop runs from the transmit stage's nearly-full flag
+(``arb_tx_full``), through the band's input register to the arbiter, and back
+through the band's output register to the read engine. The arbiter stops
+issuing read tokens for that output in the band cycle after the flag edge. A
+token issued in band cycle a puts its word on the crossbar bus in cycle a+4,
+in the band's input register at a+5, its output register at a+6 and the
+transmit input register at a+7. Up to 7 words therefore still arrive after
+the flag rises, and when the flag falls the first new word arrives 8 cycles
+later. The loop is 8 cycles.
+
+A buffer of one loop lets the output run dry whenever the flag falls, because
+new words need a whole loop to arrive. With ``tx_ready`` high two cycles in
+three, such a buffer cannot keep up with the link. The buffer is therefore two
+loops deep, and the flag rises one loop below full. The loop above the mark
+absorbs the words in flight after a stall, and the loop below it keeps the
+output busy while new words travel after the stall ends.
+
+============================================ ========
+Transmit buffer                              Words
+============================================ ========
+Stall loop                                   8
+Depth (a FIFO of 15 and the output register) 16
+Nearly-full mark, words held                 8
+============================================ ========
+
+Each wire stage added on the flag or crossbar path adds one cycle to the loop
+and two words to the buffer. An assertion in the transmit stage fails if a
+word ever arrives at a full buffer. The ``rate`` bench run holds the output to
+at least 60% of cycles with ``tx_ready`` high two cycles in three.
+
+Queue thresholds
+~~~~~~~~~~~~~~~~
+
+A queue fills at most one word per cycle, because one input writes one word
+per cycle. Once the queue crosses its threshold ``T``, the words that still
+arrive before the upstream stops sending that channel must fit in the ring,
+together with one whole burst that the upstream may finish. For a 64-word
+ring this gives::
+
+   T <= 64 - 8 - R
+
+where ``R`` is the reaction time in core cycles. It has three parts:
+
+- the switch's own path, at most 24 cycles from the receive pins to a
+  transmit calendar word at the pins,
+- one full round of the transmit calendar, ceil(length / 16) words at
+  about one word every two cycles,
+- the upstream's own reaction to the XOFF.
+
+The reset value of 32 covers only the switch's own 24 cycles, so you must
+lower the threshold by the calendar round and the upstream's reaction. A
+64-word ring cannot absorb the whole loop of most systems. This is safe,
+because admission still needs room for 8 words and ``rx_ready`` falls, so no
+data is lost. The cost is that the whole input then waits behind the full
+queue, which the threshold makes less frequent.
+
+IR drop
+~~~~~~~
+
+Static drop scales with current, and the limit of 3% at 1.25 times the
+power-virus power is 2.4% at that power. The drop in a partition adds to the
+drop of the top grid above it, and the 2.4% is shared between the levels.
+
+=============================================== =======
+Part of the path                                Share
+=============================================== =======
+Partition, from its M6 pins down to the rails   0.5%
+Top, from the bumps through M9, M8 and M7       1.9%
+Total at power-virus power                      2.4%
+=============================================== =======
+
+The partition's current travels only a few micrometres from its M6 straps
+through M5 and the vias to the M1 and M2 rails, which keeps its share small.
+The power-virus power is estimated at about 180 mW: 100 mW for the 40 macros
+at 2.5 mW each, about 35 mW for flip-flop clocking, and the rest for the tree
+and the datapath. Over the die (0.072 mm2 at the first estimate, 0.087 mm2 at
+the present outline) that is 2.1 to 2.5 W/mm2, which sets the width of the
+top's M8 and M9 straps. The estimate was made before synthesis, which found
+more flip-flops than planned. The ``power`` and ``ir`` sign-off checks replace
+it with figures from the power-virus workload at both levels.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port meets a register on both sides, in the partition and in
+the band (or behind the top's own pin). The partition's constraints therefore
+leave half the period (444 ps) outside each port for setup, and nothing for
+hold. On the inner edge that half covers the band register's clock to output,
+the wire across the band and the setup of the far register. On the outer edge
+it covers the top's 400 ps budget, the top's port buffer and the 4 um of wire
+across the margin. ``tx_ready`` is the tightest, because it reaches the
+enables of the 271-bit transmit output register without a flip-flop between.
+
+Port-register skew
+~~~~~~~~~~~~~~~~~~
+
+Sign-off holds every register on a port path to within 5% of the period of its
+clock's mean arrival, which is 44 ps for ``clk_core``. The clock tree budget
+for these registers is 35 ps at SS and at FF. The remaining 9 ps is kept for
+the 5% derate, which moves a leaf at the end of about 180 ps of tree that it
+shares with no other leaf by 9 ps. Port registers are therefore placed on
+ungated leaves or on gated branches balanced to the free ones, and the band's
+tree is balanced to the partitions' mean. The AHB port registers on
+``clk_fabric`` are held to 90 ps against that clock's 100 ps bar.
+
+Macro clock offset
+~~~~~~~~~~~~~~~~~~
+
+The macro needs 50 ps of input hold from its typical-only view at every
+corner. With the 10% derate and the 8 ps hold uncertainty the need is 63 ps.
+The shortest path from a flip-flop to a macro pin, after the 5% derate, gives
+about 25 ps at FF, which leaves 38 ps to be found in the clock. The macro
+clock pins are therefore tapped from the tree ahead of the flip-flops' leaves
+and clocked about 40 ps early at FF. Tree delay at SS is about 1.75 times that
+at FF, and the same branch is about 70 ps early at SS. This also gives the
+macro read path 70 ps more at SS and takes 70 ps from the write path into the
+macro. One hold buffer for each macro input that still needs one is allowed in
+the size table.
+
+Descriptor depth and size
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``DESC_DEPTH`` sets the descriptor entries per queue. It moves the partition by
+about 250 instances per entry and sets the short-burst throughput, because a
+queue can hold no more bursts than it has descriptors. The requirements accept
+8 to 32 entries, and the value is the one that brings the partition nearest
+24,000 placed instances at the first synthesis.
+
+The first mapped synthesis of ``ilkn_port`` (``make synth-port``, at
+``DESC_DEPTH`` 16) gave 37,233 cells, and its placement (``make place-port``)
+43,552 instances. Every accepted value leaves the partition far above 24,000,
+and 8 entries, the smallest, bring it nearest by saving about 2,000 instances.
+``DESC_DEPTH`` is therefore 8, the default of ``ilkn_port``, which the top
+does not override. A queue of 1-word bursts then holds at most 8 of its 64
+words. The partition is expected at about 41,500 placed instances. The largest
+unit is the transmit stage, whose 16 words of 271 bits alone are about 4,300
+flip-flops, where the first plan had 10 words. The size table below is the
+plan's first estimate and is kept for comparison. The planned size is
+corrected from the placed count, and the logic is neither padded nor cut.
+
+======================================================= ========
+Partition unit                                          Estimate
+======================================================= ========
+Receive stage and remap table                           3,800
+Queues and descriptors (16 descriptors)                 4,500
+Buffer muxes and read engine                            2,600
+Transmit stage and buffer                               5,700
+Configuration, counters, BIST                           2,100
+Port buffers (about 1,330 ports)                        1,300
+Hold buffers (macro inputs, scan shift)                 2,400
+Clock tree, taps, setup repair                          3,100
+Partition total                                         25,500
+======================================================= ========
+
+================================================ ========
+Top unit                                         Estimate
+================================================ ========
+Crossbar                                         6,000
+Flow-control map                                 6,300
+Arbiter                                          1,200
+AHB port, registers, bridge, table BIST          1,900
+Port buffers (about 2,450 ports)                 2,450
+Hold buffers, clock tree, taps                   2,750
+Top total                                        20,600
+================================================ ========
+
+The physical lines come from port counts, macro inputs and hold ratios, so
+the top was expected above the requirements' 17,000 from the start.
+
+Floorplan
+---------
+
+The top is a 2:1 rectangle with the four partitions in a 2x2 array around a
+band of 60 um that runs the full width. A 4 um margin round the die carries
+the top's port buffers and taps.
+
+========== ========== ===========
+Instance   Place      Orientation
+========== ========== ===========
+u_port0    northwest  R0
+u_port1    northeast  R0
+u_port2    southwest  MX
+u_port3    southeast  MX
+========== ========== ===========
+
+Across the die there are two partitions, two margins and one 10 um channel,
+the widest channel that the requirements allow. Up the die there are two
+partitions, two margins and the band. A partition of height h and width w
+therefore keeps the die at 2:1 when::
+
+   2w + 18 = 2 (2h + 68),  so  w = 2h + 59
+
+The partition's area comes from 54% utilization of its synthesized cells and
+macros, and the flow solves for h. The outline is fixed at RTL freeze. The 10
+um limit applies to the channels between partitions, not to the band.
+
+============================================ ================ ================
+Outline                                      Partition (um)   Die (um)
+============================================ ================ ================
+First estimate                               181 x 61         380 x 190
+Present RTL (``make floorplan-top``)         199.6 x 70.2     417.2 x 208.5
+============================================ ================ ================
+
+In the present outline the channel is 9.984 um and the margins 4.032 um and
+4.05 um, rounded to the M5 track and row pitches so that the partitions' pins
+meet the top's tracks.
+
+Pin sides
+~~~~~~~~~
+
+Each port has its pins on its partition's outer edge, so ports 0 and 1 are on
+the north edge and ports 2 and 3 on the south edge. The pins are on M5, each
+straight across the margin from the partition pin that it feeds. The AHB port,
+both resets, the test ports and ``clk_fabric`` are on M4 along the west edge
+of the band, and ``clk_core`` enters on the south edge at the southwest
+corner.
+
+Partition
+~~~~~~~~~
+
+The partition is drawn R0 with its outer edge north. Its pins are on M5 at two
+tracks (96 nm) per pin.
+
+=============================== ===== ========================================
+Pin group                       Pins  Place
+=============================== ===== ========================================
+Receive and received calendar   292   West half of the north edge
+Transmit and transmit calendar  294   East half of the north edge
+Inner edge                      790   Middle of the south edge, about 76 um,
+                                      with ``clk_core`` at its centre
+=============================== ===== ========================================
+
+The eight macros stand upright in one row across the middle, bank 0 west of
+the centre line (MY) and bank 1 east of it (R0), with all pin edges facing
+the centre. Each has a routing channel on its pin edge and a placement
+keep-out around it. Receive and transmit logic lies between the macros and
+the outer edge, and the read engine and the band interfaces lie between the
+macros and the inner edge.
+
+Band
+~~~~
+
+The arbiter is at the centre of the band with the crossbar round it. The four
+tables of ports 0 and 2 are at the band's west end and those of ports 1 and 3
+at its east end, outside the span between each pin group and the crossbar, so
+they take none of the bus tracks. The AHB port is at the west end.
+
+The tables are placed upright (R0, MX, MY or R180) and are never turned 90
+degrees. In a FinFET process every gate must run in one direction, and R90
+also turns the macro's M4 supply stripes parallel to M5, where the grid
+cannot reach them. A table is 33.6 um tall and fits the 60 um band upright,
+centred on its middle. The tables of one end stand side by side with their
+pins facing the centre (MY at the west end, R0 at the east end), each with a
+halo of 1.08 um and a pin channel of 2.16 um, at a pitch of 12.68 um. The
+four of one end reach about 52 um from the die edge, short of the inner-edge
+pin group of the nearest partition, which starts 57 um from it at the first
+estimate and about 66 um at the present outline.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Partitions route on M1 to M6. The top routes signals on M1 to M7 and uses M8
+and M9 for power only. Any strap added in the band is on M7 to M9.
+
+Clock
+-----
+
+``clk_core`` enters at the southwest corner. The trunk runs east along the
+south margin and north through the channel between ``u_port2`` and
+``u_port3`` to the centre of the band. There it branches east and west along
+the middle of the band, and north and south to the four partition clock pins.
+Only these two branches cross the crossbar area. The path from the root to the
+farthest partition pin is about 410 um. Trunk buffers are placed by script at
+a fixed pitch along the route, on a double-width, double-spacing rule.
+
+============================================== ===========
+Budget                                         Limit
+============================================== ===========
+Trunk, root to a partition clock pin           300 ps
+Partition tree                                 250 ps
+Insertion delay                                600 ps
+Skew over all registers of the block           100 ps
+============================================== ===========
+
+``clk_fabric`` drives only the AHB logic, the fabric side of the handshake and
+the table write ports at the band's ends.
+
+Power grid
+----------
+
+The block has one supply, ``VDD`` and ``VSS``.
+
+========== ======== ============ ============ =================================
+Level      Layer    Width (um)   Pitch (um)   Use
+========== ======== ============ ============ =================================
+Partition  M1, M2   0.018        0.54         Rails
+Partition  M5       0.12         5.4          Straps, and the macros' M4 stripes
+Partition  M6       0.288        5.4          Straps, the partition's supply pins
+Top        M1, M2   0.018        0.54         Rails of the band's cells
+Top        M5       0.12         2.16         Over the tables' M4 stripes
+Top        M7       0.544        10.8         Straps onto the partitions' M6
+Top        M8, M9   1.6          10.0         Mesh under the bumps
+========== ======== ============ ============ =================================
+
+Package bumps feed each rail on a 50 um pitch over the whole die. For analysis
+each bump is modelled as its 20 um square pad footprint, as source points on
+the M9 straps under it. The power-virus bench run keeps all macros reading
+and writing as often as the datapath allows (each bank in about half the
+cycles), while the analysis counts each macro at 2.5 mW whatever its
+activity.
+
+Test
+----
+
+The block is full scan, with synchronous resets everywhere except in the reset
+synchronizer. Its two flip-flops have no scan equivalent and stay out of the
+chains, and ``test_mode`` bypasses them. Each clock gate has its test
+enable tied to ``scan_en``, and its enable includes the synchronous reset of
+its domain, so that a reset reaches the gated registers. Scan chains stay
+within one clock domain, are stitched by location after placement, and never
+end on the first stage of a synchronizer. The flip-flops of one clock are cut
+into slices of equal length across the block and stitched in a serpentine.
+
+=============== ============== ===================================
+Top chains      Clock          Holds
+=============== ============== ===================================
+4N to 4N+3      ``clk_core``   The four chains of partition N
+16 to 18        ``clk_core``   The band's core flip-flops
+19              ``clk_fabric`` The band's fabric flip-flops
+=============== ============== ===================================
+
+
+Memory BIST covers all 40 macros, is started and read over AHB, and runs in
+netlist simulation with the project's own macro model.
