@@ -1,0 +1,155 @@
+# Interlaken channel switch
+
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+PORT := $(BUILD)/ilkn_port
+TOP := $(BUILD)/ilkn_switch
+export FLOW_HOME THREADS
+export TMPDIR ?= /tmp
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth-port floorplan-port place-global-port place-port views-port \
+	synth-top floorplan-top place-top grt-top check-floorplan pictures ci-flow clean-flow
+
+# Stages restart from the first whose inputs changed. Each stage keeps a hash of its input files'
+# contents and settings, and the hash file is rewritten only when the hash differs, because the
+# checkout is laid anew each session while build/ survives.
+define hash
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# Run a tool with its log in the build folder, and show the log's end when it fails
+define run
+	@echo "$(1): started $$(date +%T), log $(3)"
+	@start=$$(date +%s); ( $(2) ) > $(3) 2>&1 || { tail -30 $(3); echo "$(1): FAILED"; exit 1; }; \
+	  echo "$(1): finished in $$(( $$(date +%s) - start )) s"
+endef
+
+OPENROAD = openroad -no_init -threads $(THREADS) -exit
+LIB := flow/lib/kit.tcl flow/lib/pins.tcl flow/lib/scan.tcl
+
+# Partition
+
+synth-port: $(PORT)/1_synth.v
+floorplan-port: $(PORT)/2_floorplan.odb
+place-global-port: $(PORT)/3_1_place_global.odb
+place-port: $(PORT)/3_place.odb
+VIEWS := $(PORT)/views
+views-port: $(VIEWS)/ilkn_port.lef $(VIEWS)/ilkn_port_slow.lib $(VIEWS)/ilkn_port_typical.lib $(VIEWS)/ilkn_port_fast.lib
+
+$(PORT)/1_synth.hash: FORCE
+	$(call hash,$(RTL) flow/lib/synth.tcl flow/lib/abc_delay.script flow/lib/clock_gate_icg.v,ilkn_port)
+
+$(PORT)/1_synth.v: $(PORT)/1_synth.hash
+	$(call run,synth-port,FLOW_TOP=ilkn_port FLOW_OUT=$(PORT) FLOW_LIB=$(CURDIR)/flow/lib FLOW_BLACKBOX= FLOW_KEEP= \
+	  FLOW_PERIOD_PS=888 FLOW_FILES="$(RTL)" yosys -q -l $(PORT)/1_synth.log -c flow/lib/synth.tcl,$(PORT)/1_synth.out)
+	@grep -E "^ +[0-9]+ +[0-9.E+]+ +cells$$" $(PORT)/1_synth_stat.txt | awk '{print "synth-port: " $$1 " cells"}'
+
+$(PORT)/2_floorplan.hash: FORCE
+	$(call hash,$(LIB) flow/ilkn_port/setup.tcl flow/ilkn_port/floorplan.tcl flow/ilkn_port/pdn.tcl,$(THREADS))
+
+$(PORT)/2_floorplan.odb: $(PORT)/2_floorplan.hash $(PORT)/1_synth.v
+	$(call run,floorplan-port,FLOW_BUILD=$(PORT) $(OPENROAD) flow/ilkn_port/floorplan.tcl,$(PORT)/2_floorplan.log)
+	@grep -E "^(floorplan|scan):" $(PORT)/2_floorplan.log | grep -v " at " | sed 's/^/floorplan-port: /'
+
+$(PORT)/3_1_place_global.hash: FORCE
+	$(call hash,$(LIB) flow/ilkn_port/setup.tcl flow/ilkn_port/place_global.tcl $(wildcard constraints/ilkn_port/*.sdc constraints/common/*.sdc),$(THREADS))
+
+$(PORT)/3_1_place_global.odb: $(PORT)/3_1_place_global.hash $(PORT)/2_floorplan.odb
+	$(call run,place-global-port,FLOW_BUILD=$(PORT) $(OPENROAD) flow/ilkn_port/place_global.tcl,$(PORT)/3_1_place_global.log)
+	@grep -E "^scan:" $(PORT)/3_1_place_global.log | sed 's/^/place-global-port: /'
+
+$(PORT)/3_place.hash: FORCE
+	$(call hash,$(LIB) flow/ilkn_port/setup.tcl flow/ilkn_port/place.tcl $(wildcard constraints/ilkn_port/*.sdc constraints/common/*.sdc),$(THREADS))
+
+$(PORT)/3_place.odb: $(PORT)/3_place.hash $(PORT)/3_1_place_global.odb
+	$(call run,place-port,FLOW_BUILD=$(PORT) $(OPENROAD) flow/ilkn_port/place.tcl,$(PORT)/3_place.log)
+	@sed 's/^/place-port: /' $(PORT)/3_place.rpt
+
+$(PORT)/views.hash: FORCE
+	$(call hash,flow/lib/kit.tcl flow/ilkn_port/setup.tcl flow/ilkn_port/views.tcl $(wildcard constraints/ilkn_port/*.sdc constraints/common/*.sdc),$(THREADS))
+
+$(VIEWS)/ilkn_port.lef: $(PORT)/views.hash $(PORT)/3_place.odb
+	$(call run,views-port lef,FLOW_BUILD=$(PORT) FLOW_VIEW=lef $(OPENROAD) flow/ilkn_port/views.tcl,$(PORT)/4_views_lef.log)
+
+# One corner per session, so that no view takes another corner's clock-to-output
+$(VIEWS)/ilkn_port_%.lib: $(PORT)/views.hash $(PORT)/3_place.odb
+	$(call run,views-port $*,FLOW_BUILD=$(PORT) FLOW_VIEW=$* $(OPENROAD) flow/ilkn_port/views.tcl,$(PORT)/4_views_$*.log)
+
+# Top
+
+synth-top: $(TOP)/1_synth.v
+floorplan-top: $(TOP)/2_floorplan.odb
+place-top: $(TOP)/3_place.odb
+grt-top: $(TOP)/4_grt.odb
+
+# The reset tree has one register for the band and one for each partition, fed alike
+TOP_KEEP := u_reset.core_reset u_reset.port_rst_n
+
+$(TOP)/1_synth.hash: FORCE
+	$(call hash,$(RTL) flow/lib/synth.tcl flow/lib/abc_delay.script flow/lib/clock_gate_icg.v,ilkn_switch $(TOP_KEEP))
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.hash
+	$(call run,synth-top,FLOW_TOP=ilkn_switch FLOW_OUT=$(TOP) FLOW_LIB=$(CURDIR)/flow/lib FLOW_BLACKBOX=ilkn_port \
+	  FLOW_KEEP="$(TOP_KEEP)" \
+	  FLOW_PERIOD_PS=888 FLOW_FILES="$(RTL)" yosys -q -l $(TOP)/1_synth.log -c flow/lib/synth.tcl,$(TOP)/1_synth.out)
+	@grep -E "^ +[0-9]+ +[0-9.E+]+ +cells$$" $(TOP)/1_synth_stat.txt | awk '{print "synth-top: " $$1 " cells"}'
+
+$(TOP)/2_floorplan.hash: FORCE
+	$(call hash,$(LIB) flow/ilkn_switch/setup.tcl flow/ilkn_switch/floorplan.tcl flow/ilkn_switch/pdn.tcl,$(THREADS))
+
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.hash $(TOP)/1_synth.v $(VIEWS)/ilkn_port.lef $(VIEWS)/ilkn_port_slow.lib
+	$(call run,floorplan-top,FLOW_BUILD=$(TOP) FLOW_PORT=$(PORT) $(OPENROAD) flow/ilkn_switch/floorplan.tcl,$(TOP)/2_floorplan.log)
+	@grep -E "^(floorplan|scan):" $(TOP)/2_floorplan.log | grep -v " at " | sed 's/^/floorplan-top: /'
+
+$(TOP)/3_place.hash: FORCE
+	$(call hash,$(LIB) flow/ilkn_switch/setup.tcl flow/ilkn_switch/place.tcl $(wildcard constraints/ilkn_switch/*.sdc constraints/common/*.sdc),$(THREADS))
+
+$(TOP)/3_place.odb: $(TOP)/3_place.hash $(TOP)/2_floorplan.odb
+	$(call run,place-top,FLOW_BUILD=$(TOP) FLOW_PORT=$(PORT) $(OPENROAD) flow/ilkn_switch/place.tcl,$(TOP)/3_place.log)
+	@grep -E "^scan:" $(TOP)/3_place.log | sed 's/^/place-top: /'
+	@sed 's/^/place-top: /' $(TOP)/3_place.rpt
+
+$(TOP)/4_grt.hash: FORCE
+	$(call hash,flow/lib/kit.tcl flow/ilkn_switch/setup.tcl flow/ilkn_switch/grt.tcl,$(THREADS))
+
+$(TOP)/4_grt.odb: $(TOP)/4_grt.hash $(TOP)/3_place.odb
+	$(call run,grt-top,FLOW_BUILD=$(TOP) FLOW_PORT=$(PORT) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/ilkn_switch/grt.tcl,$(TOP)/4_grt.log)
+	@sed 's/^/grt-top: /' $(TOP)/4_grt.rpt
+	@grep -E "^Total" $(TOP)/4_grt.log | tail -1 | sed 's/^/grt-top: overflow /'
+
+# Checks and pictures
+
+check-floorplan: $(PORT)/3_place.odb $(TOP)/3_place.odb
+	$(call run,check-floorplan ilkn_port,CHECK_LEVEL=ilkn_port CHECK_DB=$(PORT)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl,$(PORT)/check_floorplan.log)
+	@grep -E "^(check|PASS|FAIL)" $(PORT)/check_floorplan.log
+	$(call run,check-floorplan ilkn_switch,CHECK_LEVEL=ilkn_switch CHECK_DB=$(TOP)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl,$(TOP)/check_floorplan.log)
+	@grep -E "^(check|PASS|FAIL)" $(TOP)/check_floorplan.log
+
+pictures: $(PORT)/3_place.odb $(TOP)/3_place.odb $(TOP)/4_grt.odb
+	$(call run,pictures ilkn_port,PICTURE_LEVEL=ilkn_port PICTURE_DB=$(PORT)/3_place.odb PICTURE_DIR=$(BUILD)/pictures \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/lib/pictures.tcl,$(PORT)/pictures.log)
+	$(call run,pictures ilkn_switch,PICTURE_LEVEL=ilkn_switch PICTURE_DB=$(TOP)/3_place.odb PICTURE_DIR=$(BUILD)/pictures \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/lib/pictures.tcl,$(TOP)/pictures.log)
+	@cp $(TOP)/4_grt_congestion.png $(BUILD)/pictures/ilkn_switch_congestion.png
+	@ls $(BUILD)/pictures/*.png
+
+# Flow through the partition's global placement, held to its constraints, placement and supplies
+ci-flow: $(PORT)/3_1_place_global.odb
+	@for mode in func scan_shift; do \
+	  log=$(PORT)/ci_checks_$$mode.log; echo "ci-flow: checking $$mode, log $$log"; \
+	  CHECK_LEVEL=ilkn_port CHECK_DB=$(PORT)/3_1_place_global.odb CHECK_MODE=$$mode $(OPENROAD) flow/lib/ci_checks.tcl > $$log 2>&1; status=$$?; \
+	  grep -E "^(ci|PASS|FAIL)" $$log; \
+	  if grep -E "WARNING STA-[0-9]+\].* not found" $$log; then echo "ci-flow: FAILED, a constraint matches nothing"; exit 1; fi; \
+	  if [ $$status -ne 0 ]; then tail -20 $$log; echo "ci-flow: FAILED"; exit 1; fi; \
+	done
+	$(call run,check-floorplan ilkn_port,CHECK_LEVEL=ilkn_port CHECK_DB=$(PORT)/3_1_place_global.odb $(OPENROAD) scripts/check_floorplan.tcl,$(PORT)/check_floorplan_ci.log)
+	@grep -E "^(check|PASS|FAIL)" $(PORT)/check_floorplan_ci.log
+
+clean-flow:
+	rm -rf $(PORT) $(TOP) $(BUILD)/pictures

@@ -1,0 +1,12 @@
+# Partition, functional mode for its timing model
+
+# Write the model without a driving cell, which would otherwise be counted into every arc
+create_clock -name clk_core -period 888 [get_ports clk_core]
+source constraints/common/margins.sdc
+
+# Hold scan shift and the test bypasses off in functional operation
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+set_load 5 [all_outputs]
+source constraints/ilkn_port/budgets.sdc

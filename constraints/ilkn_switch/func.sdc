@@ -1,0 +1,13 @@
+# Top, functional mode
+
+create_clock -name clk_core -period 888 [get_ports clk_core]
+create_clock -name clk_fabric -period 2000 [get_ports clk_fabric]
+source constraints/common/margins.sdc
+
+# Hold scan shift and the reset synchronizer bypass off in functional operation
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/ilkn_switch/drivers.sdc
+source constraints/ilkn_switch/budgets.sdc
+source constraints/ilkn_switch/crossings.sdc

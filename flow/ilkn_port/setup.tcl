@@ -1,0 +1,29 @@
+# Partition settings
+
+set level ilkn_port
+set build $::env(FLOW_BUILD)
+set_thread_count $::env(THREADS)
+source flow/lib/kit.tcl
+source flow/lib/scan.tcl
+
+# Floorplan
+set utilization 0.54
+set core_margin 1.08
+set macro_halo 1.08
+set pin_channel 4.32
+set pin_pitch_tracks 2
+
+# Keep the top's die at 2:1. The top adds two margins and a channel across, and two margins and the
+# band up, so 2w + 2m + c = 2(2h + b + 2m) gives w = 2h + b + m - c/2 (59 um for the plan's figures).
+set top_margin 4.0
+set top_channel 10.0
+set top_band 60.0
+set width_less_twice_height [expr {$top_band + $top_margin - $top_channel / 2}]
+
+# Placement. Scan flops and the macros' channels take the cells to about 66% of the free rows, and
+# the target stays just above that so that the cells spread evenly against the congestion.
+set place_density 0.68
+
+# Routing
+set min_layer M2
+set max_layer M6

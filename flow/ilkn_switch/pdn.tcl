@@ -1,0 +1,34 @@
+# Top power grid
+
+# Connect every supply pin
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails for the band's cells, M7 straps, and the M8 and M9 mesh under the bumps
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# Space the M8 to M9 cuts, which pdngen otherwise packs closer than the kit's GDS rules allow
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Join the partitions' M6 supply pins from the M7 straps, with the V6 cuts spaced for the deck
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ilkn_port
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# Reach the tables' M4 supply stripes through M5 straps over them
+define_pdn_grid -name tables -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid tables -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid tables -layers {M4 M5}
+add_pdn_connect -grid tables -layers {M5 M7}
+
+pdngen

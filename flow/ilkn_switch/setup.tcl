@@ -1,0 +1,25 @@
+# Top settings
+
+set level ilkn_switch
+set build $::env(FLOW_BUILD)
+set port_build $::env(FLOW_PORT)
+set_thread_count $::env(THREADS)
+source flow/lib/kit.tcl
+source flow/lib/scan.tcl
+
+# Floorplan
+set margin 4.0
+set channel 10.0
+set band_height 60.0
+set core_margin 1.08
+set macro_halo 1.08
+set table_channel 2.16
+set pin_pitch_tracks 2
+
+# Placement. The band's cells fill about a quarter of its rows, and a low target spreads them over
+# its whole length to relieve the horizontal tracks at the crossbar.
+set place_density 0.30
+
+# Routing: signals up to M7, and M8 and M9 for the power mesh
+set min_layer M2
+set max_layer M7
