@@ -18,3 +18,11 @@ sdc = ["constraints/ilkn_port/scan_shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/common/fakeregfile_128x64.sv"]
+
+# Partition port budgets: half of the period outside, for the band's register and the wire to it
+[[timing.port]]
+name = "*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5

@@ -199,6 +199,7 @@ module ilkn_switch_tb;
   bit trace;
   bit core_reset_request;
   int core_reset_cycles;
+  realtime core_release_time;
   bit outputs_live;
   bit counters_quiet;
 
@@ -452,6 +453,8 @@ module ilkn_switch_tb;
       cal_held[p] = cal_tx_valid[p] === 1'b1 && !cal_tx_ready[p];
       cal_last[p] = {cal_tx_first[p], cal_tx_status[p]};
       if (cal_tx_valid[p] === 1'b1 && cal_tx_ready[p]) begin
+        if (trace)
+          note($sformatf("cal_tx%0d first %0d status %h", p, cal_tx_first[p], cal_tx_status[p]));
         message = model.cal_tx_word(p, cal_tx_first[p], cal_tx_status[p], cycle,
                                     cal_ready_run[p] > QUEUE_SETTLE);
         if (message != "")
@@ -486,6 +489,7 @@ module ilkn_switch_tb;
       end
     end else if (!core_reset_request && !rst_core_n) begin
       rst_core_n = 1'b1;
+      core_release_time = $realtime;
       core_reset_cycles = 0;
       model.core_reset(cycle);
       for (int p = 0; p < PORTS; p++) begin
@@ -867,6 +871,39 @@ module ilkn_switch_tb;
     fail("STATUS still shows the core in reset");
   endtask
 
+  // Poll STATUS with a read in every fabric cycle and check that bit 0 outlasts the core reset
+  task automatic check_status_release();
+    realtime elapsed;
+    realtime bound;
+    bit cleared;
+    cleared = 0;
+    bound = 8 * core_period + 4 * FABRIC_HALF;
+    @(negedge clk_fabric);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = 16'h0004;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    for (int n = 0; n < 60 && !cleared; n++) begin
+      @(negedge clk_fabric);
+      #(SETTLE);
+      if (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0 && ahb_hrdata[0] === 1'b0) begin
+        cleared = 1;
+        elapsed = $realtime - core_release_time;
+      end
+    end
+    @(negedge clk_fabric);
+    ahb_idle();
+    @(negedge clk_fabric);
+    if (!cleared) begin
+      fail("STATUS bit 0 still set 60 fabric cycles after rst_core_n rose");
+    end else begin
+      note($sformatf("STATUS bit 0 cleared %0.2f ns after rst_core_n rose", elapsed));
+      if (elapsed < bound)
+        fail($sformatf("STATUS bit 0 cleared %0.2f ns after rst_core_n rose, before %0.2f ns", elapsed, bound));
+    end
+  endtask
+
   task automatic bring_up();
     note($sformatf("run %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period));
     core_cycles(20);
@@ -973,13 +1010,16 @@ module ilkn_switch_tb;
   endtask
 
   task automatic run_random();
+    int channel_base [3];
+    channel_base = '{0, 20, 52};
     bring_up();
     for (int phase = 0; phase < 3; phase++) begin
 
       // Random routes over 16 channels, several sharing an output channel
       for (int p = 0; p < PORTS; p++)
         for (int c = 0; c < 16; c++)
-          set_route(p, c, $urandom_range(9) != 0, $urandom_range(3), $urandom_range(11));
+          set_route(p, c, $urandom_range(9) != 0, $urandom_range(3),
+                    channel_base[phase] + $urandom_range(11));
       for (int p = 0; p < PORTS; p++)
         for (int j = 0; j < PORTS; j++)
           ahb_write(threshold_address(p, j), $urandom_range(63, 8));
@@ -997,6 +1037,28 @@ module ilkn_switch_tb;
       if (rx_blocked[p] == 0)
         fail($sformatf("input %0d never met a full queue", p));
     end
+
+    // Fill every queue behind a stalled output. Before its 8th start word a queue holds at most
+    // 56 words and 7 descriptors, so all eight bursts must be admitted without a wait.
+    for (int p = 0; p < PORTS; p++) begin
+      src_gap_pct[p] = 0;
+      for (int j = 0; j < PORTS; j++)
+        set_route(p, 16 + j, 1, j, 32 + 4 * p + j);
+    end
+    for (int round = 0; round < 2; round++) begin
+      int length;
+      length = (round == 0) ? 8 : 6;
+      note($sformatf("outputs stalled, 8 bursts of %0d words into every queue", length));
+      set_tx(4'hF, TX_STOP);
+      for (int n = 0; n < BURST_WORDS; n++)
+        for (int j = 0; j < PORTS; j++)
+          for (int p = 0; p < PORTS; p++)
+            add_burst(p, 8'(16 + j), length, 32);
+      wait_sent(4 * BURST_WORDS * length + 100);
+      note($sformatf("every queue took its bursts, input 0 waited in %0d cycles", rx_blocked[0]));
+      wait_drained();
+    end
+    check_counters();
   endtask
 
   task automatic run_short();
@@ -1249,12 +1311,95 @@ module ilkn_switch_tb;
         fail($sformatf("VOQ_FILL[0][1] = %0d after the crossing burst, expected %0d", value, fill + 8));
     end
 
+    // Queue 1 of inputs 1 to 3 above a threshold of 8
+    note("queue 1 of inputs 1 to 3 above a threshold of 8");
+    for (int p = 1; p < PORTS; p++) begin
+      ahb_write(threshold_address(p, 1), 8);
+      model.set_queue_state(p, 1, QUEUE_UNKNOWN, cycle);
+      for (int n = 0; n < 2; n++)
+        add_burst(p, 8'd1, 8, 32);
+    end
+    wait_sent(400);
+    core_cycles(QUEUE_SETTLE);
+    for (int p = 1; p < PORTS; p++) begin
+      ahb_raw(0, 16'(16'h1114 + 16'h400 * p), 0, 3'd2, value, error);
+      if (error || value[6:0] <= 8)
+        fail($sformatf("VOQ_FILL[%0d][1] = %0d, expected above 8", p, value));
+      else
+        model.set_queue_state(p, 1, QUEUE_HIGH, cycle);
+    end
+    begin
+      longint checked_before [PORTS];
+      for (int p = 1; p < PORTS; p++)
+        checked_before[p] = model.cal_tx_checked_bits[p];
+      core_cycles(QUEUE_SETTLE + 100);
+      for (int p = 1; p < PORTS; p++)
+        if (model.cal_tx_checked_bits[p] == checked_before[p])
+          fail($sformatf("no transmit calendar bit of port %0d checked with its queue above", p));
+    end
+
     // Drain and expect XON again with the queues empty
     note("release output 1: XON with empty queues");
-    model.set_queue_state(0, 1, QUEUE_UNKNOWN, cycle);
+    for (int p = 0; p < PORTS; p++)
+      model.set_queue_state(p, 1, QUEUE_UNKNOWN, cycle);
     set_tx(4'b0010, TX_ALWAYS);
     wait_drained();
     model.set_queue_state(0, 1, QUEUE_LOW, cycle);
+    core_cycles(QUEUE_SETTLE + 60);
+
+    // Rewrite the transmit tables so that slot s names channel s, with every channel to output 1
+    note("transmit slots 0 to 63 on channels 0 to 63, all mapped to output 1");
+    set_tables(8'h55);
+    for (int t = 1; t < TABLES; t += 2) begin
+      for (int row = 0; row < 8; row++) begin
+        logic [63:0] slots;
+        for (int b = 0; b < 8; b++)
+          slots[8 * b +: 8] = {2'b10, 6'(8 * row + b)};
+        write_table_row(t, row, slots);
+      end
+      ahb_write(16'(16'h0020 + 4 * t), 64);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      ahb_write(threshold_address(p, 1), 8);
+      for (int c = 0; c < CHANNELS; c++)
+        set_route(p, c, 1, 1, c);
+    end
+    set_tables(8'hFF);
+    core_cycles(STATUS_SETTLE + 60);
+
+    // Fill queue 1 of every input above its threshold, then every slot must be XOFF
+    note("queue 1 of every input above its threshold: every slot XOFF");
+    set_tx(4'b0010, TX_STOP);
+    for (int p = 0; p < PORTS; p++) begin
+      model.set_queue_state(p, 1, QUEUE_UNKNOWN, cycle);
+      for (int n = 0; n < 3; n++)
+        add_burst(p, 8'(17 * p + n), 8, 32);
+    end
+    wait_sent(400);
+    core_cycles(QUEUE_SETTLE);
+    for (int p = 0; p < PORTS; p++) begin
+      ahb_raw(0, 16'(16'h1114 + 16'h400 * p), 0, 3'd2, value, error);
+      if (error || value[6:0] <= 8)
+        fail($sformatf("VOQ_FILL[%0d][1] = %0d, expected above 8", p, value));
+      else
+        model.set_queue_state(p, 1, QUEUE_HIGH, cycle);
+    end
+    begin
+      longint checked_before [PORTS];
+      for (int p = 0; p < PORTS; p++)
+        checked_before[p] = model.cal_tx_checked_bits[p];
+      core_cycles(QUEUE_SETTLE + 60);
+      for (int p = 0; p < PORTS; p++)
+        if (model.cal_tx_checked_bits[p] < checked_before[p] + CHANNELS)
+          fail($sformatf("fewer than 64 transmit calendar bits of port %0d checked with its queue above", p));
+    end
+
+    // Release output 1 again: every slot XON
+    note("release output 1: every slot XON");
+    for (int p = 0; p < PORTS; p++)
+      model.set_queue_state(p, 1, QUEUE_UNKNOWN, cycle);
+    set_tx(4'b0010, TX_ALWAYS);
+    wait_drained();
     core_cycles(QUEUE_SETTLE + 60);
 
     // Received tables disabled: status back to XON, received words have no effect
@@ -1439,6 +1584,7 @@ module ilkn_switch_tb;
     // Tables enabled with length 0: received words ignored and counted, no transmit words
     note("calendars enabled with length 0");
     pulse_core_reset(16);
+    check_status_release();
     wait_core_ready();
     set_tables(8'h03);
     send_cal_rx(0, 1, 16'hFFFF);
@@ -1588,6 +1734,56 @@ module ilkn_switch_tb;
       model.remap[1][41] = rdata;
     end
 
+    // Fabric reset during a pending partition write, then a band register access at once.
+    // The expected responses of the two accesses differ, so a response flag left over from
+    // the abandoned access shows up on the new one.
+    for (int delay = 0; delay < 6; delay++) begin
+      for (int refused = 0; refused < 2; refused++) begin
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        old_value = model.remap[1][43];
+        new_value = {15'h0, 1'b1, 6'h0, 2'(delay + 1), 2'b00, 6'(delay + 30)};
+        note($sformatf("fabric reset %0d fabric cycles into a %s write, then FC_LENGTH %s", delay,
+                       refused ? "remap" : "VOQ_FILL", refused ? "write of 0" : "read"));
+        fork
+          if (refused)
+            ahb_access(1, remap_address(1, 43), new_value, 3'd2, 0, rdata, error, waits, aborted);
+          else
+            ahb_access(1, 16'h1510, 32'h7, 3'd2, 0, rdata, error, waits, aborted);
+          begin
+            @(posedge ahb_hsel);
+            @(negedge clk_fabric);
+            fabric_cycles(delay);
+            ahb_hresetn = 1'b0;
+          end
+        join
+        if (refused && !aborted && !error)
+          model.write_done(remap_address(1, 43), new_value, cycle);
+        if (!refused && !aborted && !error)
+          fail("write to VOQ_FILL[1][0] answered OKAY");
+        @(negedge clk_fabric);
+        ahb_hresetn = 1'b1;
+        if (refused) begin
+          ahb_access(1, 16'h0028, 32'h0, 3'd2, 1, rdata, error, waits, aborted);
+          if (aborted || !error)
+            fail("FC_LENGTH[2] write of 0 in the first cycle after the fabric reset not refused");
+        end else begin
+          ahb_access(0, 16'h0024, 32'h0, 3'd2, 1, rdata, error, waits, aborted);
+          if (aborted || error)
+            fail("FC_LENGTH[1] read in the first cycle after the fabric reset refused");
+          else if (rdata !== model.fc_length[1])
+            fail($sformatf("FC_LENGTH[1] = 0x%h after the fabric reset, expected 0x%h", rdata,
+                           model.fc_length[1]));
+        end
+        ahb_raw(0, remap_address(1, 43), 0, 3'd2, rdata, error);
+        if (error || (rdata !== old_value && rdata !== new_value))
+          fail($sformatf("REMAP[1][43] = 0x%h after an interrupted write, expected 0x%h or 0x%h",
+                         rdata, old_value, new_value));
+        model.remap[1][43] = rdata;
+        model.remap_changed[1][43] = cycle;
+      end
+    end
+
     // Resets during BIST runs
     stop_sources();
     wait_drained();
@@ -1674,6 +1870,7 @@ module ilkn_switch_tb;
   endtask
 
   task automatic run_starve();
+    real share;
     bring_up();
 
     // Inputs 0 and 1 overload output 3, input 2 has one lone word for it
@@ -1683,6 +1880,7 @@ module ilkn_switch_tb;
     starve_output = 3;
     for (int n = 0; n < 6; n++) begin
       core_cycles(300 + $urandom_range(15));
+      measure_on = 1;
       starve_done = 0;
       starve_source = 2;
       add_burst(2, 8'd0, 1, 32);
@@ -1693,6 +1891,9 @@ module ilkn_switch_tb;
       if (starve_others > STARVE_BOUND)
         fail($sformatf("lone burst waited for %0d bursts, bound %0d", starve_others, STARVE_BOUND));
     end
+    measure_on = 0;
+    share = 100.0 * busy[3] / measure_cycles;
+    note($sformatf("overloaded output 3 busy %0.2f%% of %0d cycles", share, measure_cycles));
     wait_drained();
   endtask
 

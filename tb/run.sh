@@ -5,7 +5,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/T/bench
+build=${BENCH_BUILD:-build/T/bench}
 runs=(workload uniform latency random short malformed flowctl config resets bist starve rate)
 if [ $# -gt 0 ]; then
     runs=("$@")

@@ -122,6 +122,21 @@ module ilkn_switch (
   output logic         ahb_hresp
 );
 
+  // Transmit channel high bits
+  // The partitions drive these bits as constant zero. They are tied here as well, so that the top's
+  // ports stay constant when the partitions are timed as blocks, whose views have no arc for them.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]          port0_tx_channel_spare;
+  logic [1:0]          port1_tx_channel_spare;
+  logic [1:0]          port2_tx_channel_spare;
+  logic [1:0]          port3_tx_channel_spare;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign p0_tx_channel[7:6] = 2'b00;
+  assign p1_tx_channel[7:6] = 2'b00;
+  assign p2_tx_channel[7:6] = 2'b00;
+  assign p3_tx_channel[7:6] = 2'b00;
+
   // Resets
   logic                core_reset;
   logic [3:0]          port_rst_n;
@@ -262,7 +277,7 @@ module ilkn_switch (
     .rx_ready         (p0_rx_ready),
     .tx_valid         (p0_tx_valid),
     .tx_data          (p0_tx_data),
-    .tx_channel       (p0_tx_channel),
+    .tx_channel       ({port0_tx_channel_spare, p0_tx_channel[5:0]}),
     .tx_start         (p0_tx_start),
     .tx_end           (p0_tx_end),
     .tx_bytes         (p0_tx_bytes),
@@ -341,7 +356,7 @@ module ilkn_switch (
     .rx_ready         (p1_rx_ready),
     .tx_valid         (p1_tx_valid),
     .tx_data          (p1_tx_data),
-    .tx_channel       (p1_tx_channel),
+    .tx_channel       ({port1_tx_channel_spare, p1_tx_channel[5:0]}),
     .tx_start         (p1_tx_start),
     .tx_end           (p1_tx_end),
     .tx_bytes         (p1_tx_bytes),
@@ -420,7 +435,7 @@ module ilkn_switch (
     .rx_ready         (p2_rx_ready),
     .tx_valid         (p2_tx_valid),
     .tx_data          (p2_tx_data),
-    .tx_channel       (p2_tx_channel),
+    .tx_channel       ({port2_tx_channel_spare, p2_tx_channel[5:0]}),
     .tx_start         (p2_tx_start),
     .tx_end           (p2_tx_end),
     .tx_bytes         (p2_tx_bytes),
@@ -499,7 +514,7 @@ module ilkn_switch (
     .rx_ready         (p3_rx_ready),
     .tx_valid         (p3_tx_valid),
     .tx_data          (p3_tx_data),
-    .tx_channel       (p3_tx_channel),
+    .tx_channel       ({port3_tx_channel_spare, p3_tx_channel[5:0]}),
     .tx_start         (p3_tx_start),
     .tx_end           (p3_tx_end),
     .tx_bytes         (p3_tx_bytes),

@@ -29,8 +29,9 @@ module switch_cfg_bridge_fabric (
     REQUEST
   } state_t;
 
-  state_t state;
-  logic   ack_sync;
+  state_t     state;
+  logic       ack_sync;
+  logic [1:0] settle_count;
 
   sync_2ff u_ack_sync (
     .clk   (clk),
@@ -40,10 +41,14 @@ module switch_cfg_bridge_fabric (
   );
 
   // Run the four-phase handshake.
-  // After a reset the state waits in SETTLE until the acknowledge is low, so that a late acknowledge never completes a new access.
+  // After a completed access SETTLE waits for the acknowledge to fall. After a reset or an abort it waits until ack_sync has
+  // been low for four cycles in a row, because the core side can still raise the acknowledge of the cut access up to three
+  // core cycles after the request falls, and that pulse takes three more fabric edges to reach ack_sync. One low sample would
+  // let it complete the next access with the old response.
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= SETTLE;
+      settle_count <= '0;
       bridge_request <= 1'b0;
       access_done <= 1'b0;
       access_error <= 1'b0;
@@ -52,7 +57,13 @@ module switch_cfg_bridge_fabric (
       case (state)
         SETTLE: begin
           if (!ack_sync) begin
-            state <= IDLE;
+            if (settle_count == 2'd3) begin
+              state <= IDLE;
+            end else begin
+              settle_count <= settle_count + 2'd1;
+            end
+          end else if (settle_count != 2'd3) begin
+            settle_count <= '0;
           end
         end
         IDLE: begin
@@ -66,11 +77,13 @@ module switch_cfg_bridge_fabric (
             bridge_request <= 1'b0;
             access_done <= 1'b1;
             access_error <= 1'b1;
+            settle_count <= '0;
             state <= SETTLE;
           end else if (ack_sync) begin
             bridge_request <= 1'b0;
             access_done <= 1'b1;
             access_error <= ack_error;
+            settle_count <= 2'd3;
             state <= SETTLE;
           end
         end
