@@ -8,7 +8,9 @@ TOP := $(BUILD)/ilkn_switch
 export FLOW_HOME THREADS
 export TMPDIR ?= /tmp
 
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+RTL := $(call rtl_files,design.json)
+PORT_RTL := $(call rtl_files,designs/ilkn_port.json)
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-port floorplan-port place-global-port place-port views-port \
@@ -23,10 +25,11 @@ define hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-# Run a tool with its log in the build folder, and show the log's end when it fails
+# Run a tool with its log in the build folder, and show the log's end when it fails. The tool holds
+# a lock on its level's folder, because build/ is shared and two flows writing one stage break both.
 define run
 	@echo "$(1): started $$(date +%T), log $(3)"
-	@start=$$(date +%s); ( $(2) ) > $(3) 2>&1 || { tail -30 $(3); echo "$(1): FAILED"; exit 1; }; \
+	@start=$$(date +%s); ( flock 9; $(2) ) 9>$(dir $(3)).flow.lock > $(3) 2>&1 || { tail -30 $(3); echo "$(1): FAILED"; exit 1; }; \
 	  echo "$(1): finished in $$(( $$(date +%s) - start )) s"
 endef
 
@@ -43,11 +46,11 @@ VIEWS := $(PORT)/views
 views-port: $(VIEWS)/ilkn_port.lef $(VIEWS)/ilkn_port_slow.lib $(VIEWS)/ilkn_port_typical.lib $(VIEWS)/ilkn_port_fast.lib
 
 $(PORT)/1_synth.hash: FORCE
-	$(call hash,$(RTL) flow/lib/synth.tcl flow/lib/abc_delay.script flow/lib/clock_gate_icg.v,ilkn_port)
+	$(call hash,$(PORT_RTL) flow/lib/synth.tcl flow/lib/abc_delay.script flow/lib/clock_gate_icg.v,ilkn_port)
 
 $(PORT)/1_synth.v: $(PORT)/1_synth.hash
 	$(call run,synth-port,FLOW_TOP=ilkn_port FLOW_OUT=$(PORT) FLOW_LIB=$(CURDIR)/flow/lib FLOW_BLACKBOX= FLOW_KEEP= \
-	  FLOW_PERIOD_PS=888 FLOW_FILES="$(RTL)" yosys -q -l $(PORT)/1_synth.log -c flow/lib/synth.tcl,$(PORT)/1_synth.out)
+	  FLOW_PERIOD_PS=888 FLOW_FILES="$(PORT_RTL)" yosys -q -l $(PORT)/1_synth.log -c flow/lib/synth.tcl,$(PORT)/1_synth.out)
 	@grep -E "^ +[0-9]+ +[0-9.E+]+ +cells$$" $(PORT)/1_synth_stat.txt | awk '{print "synth-port: " $$1 " cells"}'
 
 $(PORT)/2_floorplan.hash: FORCE

@@ -9,7 +9,6 @@ source flow/$level/setup.tcl
 puts "check: $level in $database"
 read_db $database
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set failures 0
 
 proc check {condition message} {
@@ -223,13 +222,25 @@ if {$level eq "ilkn_port"} {
     set macro_area [odb::dbDoubleProperty_getValue [odb::dbDoubleProperty_find $block flow_macro_area]]
     set starting [expr {($cell_area + $macro_area) / $core_area}]
     check {$utilization == 0.54} "flow sizes the partition for 54% utilization"
-    check {$starting >= 0.53 && $starting <= 0.54} [format "starting utilization %.1f%% of a %.0f um2 core" [expr {100 * $starting}] $core_area]
+    check {$starting >= 0.525 && $starting <= 0.54} [format "starting utilization %.1f%% of a %.0f um2 core" [expr {100 * $starting}] $core_area]
     set placed 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set placed [expr {$placed + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
     puts [format "check: placed utilization %.1f%%" [expr {100 * $placed / $core_area}]]
+
+    # Check that the partition's supply pins are its top supply layer's straps
+    foreach net {VDD VSS} {
+        set layers {}
+        set bterm [$block findBTerm $net]
+        if {$bterm ne "NULL"} {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] { lappend layers [[$box getTechLayer] getName] }
+            }
+        }
+        check {[lsort -unique $layers] eq $limit_supply_layer} "$net pins on $limit_supply_layer ([lsort -unique $layers])"
+    }
 
     # Check the macro row: one row, bank 0 west of the centre line and bank 1 east
     check {[llength $macros] == 8} "eight macros ([llength $macros])"

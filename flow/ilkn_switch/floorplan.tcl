@@ -75,7 +75,11 @@ foreach bterm [$block getBTerms] {
     foreach iterm [[$bterm getNet] getITerms] {
         if {[[$iterm getInst] getName] eq "u_port$port"} { set partition_pin $iterm }
     }
-    if {$partition_pin eq ""} { error "floorplan: $name does not reach u_port$port" }
+    # Tied ports take the place of the partition pin of the same name
+    if {$partition_pin eq ""} {
+        set partition_pin [[$block findInst u_port$port] findITerm [string range $name 3 end]]
+    }
+    if {$partition_pin eq "NULL"} { error "floorplan: $name has no partition pin" }
     set box [$partition_pin getBBox]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [expr {$port < 2 ? $height : 0}]

@@ -10,6 +10,7 @@ set scan_twins {
     DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 }
 
+# Net of a port, created when the port has none
 proc port_net {block name} {
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} { error "scan: no port $name" }
