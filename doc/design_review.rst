@@ -51,9 +51,12 @@ First review
      - A one-cycle fabric reset during a core access lets the core's late
        acknowledge complete the next access, which never took place.
      - serious
-     - The core side abandons an access whose request falls first, the fabric
-       side waits for the acknowledge to fall before its first request after
-       reset, and a reset of either side aborts BIST with a status bit.
+     - The core side abandons an access whose request falls first. After its
+       own reset, or an access that it ended because the core was in reset,
+       the fabric side waits until the synchronized acknowledge has been low
+       for four ``clk_fabric`` cycles in a row before its next request, since
+       a late acknowledge of the cut access can still be in the synchronizer.
+       A reset of either side aborts BIST with a status bit.
      - ``resets``
    * - R5
      - A table row rewritten while the core reads it sends mixed status, and
@@ -189,7 +192,10 @@ Run          Figure                                Result    Goal
 ``flowctl``  Queue crossing to XOFF at the pins    10 cycles 24 or less
 ============ ===================================== ========= ==========
 
-These covering runs have not been made yet: the ``gatesim`` check on either
-netlist (R5, R6, R13), the ``size`` check (R14), the ``ir``, ``clocks`` and
-``slack`` checks (R8, R9, R15), the top's global-route congestion report (R7)
-and ``make check-floorplan`` on the placed top (second review, case 6).
+``make check-floorplan`` passes on both placed levels, with every table
+upright (second review, case 6). The top's global-route congestion report
+(R7) has been made, and it shows that the fix is not yet enough: the band
+overflows by 17,807 on M2, M4 and M6 (run record of the first placement), so
+R7 stays open. These covering runs have not been made yet: the ``gatesim``
+check on either netlist (R5, R6, R13), the ``size`` check (R14), and the
+``ir``, ``clocks`` and ``slack`` checks (R8, R9, R15).

@@ -398,8 +398,9 @@ only by a core reset.
      - Half h = 0 is bits 31:0 of row r, h = 1 bits 63:32
 
 The table contents are not initialized at power-up and survive a core reset.
-``STATUS`` bit 0 is set from the start of a core reset until about 8
-``clk_core`` cycles and two ``clk_fabric`` cycles after it ends.
+``STATUS`` bit 0 is set from the start of a core reset until at least 8
+``clk_core`` cycles and two ``clk_fabric`` cycles after ``rst_core_n``
+rises. Poll it until it reads 0 before you access the core domain.
 
 Memory BIST
 -----------

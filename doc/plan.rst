@@ -339,11 +339,15 @@ The first mapped synthesis of ``ilkn_port`` (``make synth-port``, at
 and 8 entries, the smallest, bring it nearest by saving about 2,000 instances.
 ``DESC_DEPTH`` is therefore 8, the default of ``ilkn_port``, which the top
 does not override. A queue of 1-word bursts then holds at most 8 of its 64
-words. The partition is expected at about 41,500 placed instances. The largest
-unit is the transmit stage, whose 16 words of 271 bits alone are about 4,300
-flip-flops, where the first plan had 10 words. The size table below is the
-plan's first estimate and is kept for comparison. The planned size is
-corrected from the placed count, and the logic is neither padded nor cut.
+words. At 8 entries the partition synthesizes to 34,067 cells and places as
+40,460 instances (``make place-port``, run record of the first placement). The
+largest unit is the transmit stage, whose 16 words of 271 bits alone are about
+4,300 flip-flops, where the first plan had 10 words. The top's band
+synthesizes to 31,161 cells and places as 45,211 (``make place-top``), with
+the flow-control map about three times its estimate. The planned sizes are
+therefore corrected to about 40,500 instances per partition and 45,000 at the
+top, and the logic is neither padded nor cut. The size tables below are the
+plan's first estimate, kept for comparison.
 
 ======================================================= ========
 Partition unit                                          Estimate

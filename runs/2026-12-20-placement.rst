@@ -20,29 +20,29 @@ and the remap table's three 64-way read ports are most of the difference
 from the estimate, and the plan's size table is corrected instead of the
 design being cut.
 
-========================== =============== ===============
-Figure                     ``DESC_DEPTH`` 16 ``DESC_DEPTH`` 8
-========================== =============== ===============
-Synthesized cells          37,233          34,067
-Placed instances           43,552          40,460
-Setup WNS after placement  +1.8 ps         +1.0 ps
-========================== =============== ===============
+========================== ================== =================
+Figure                     ``DESC_DEPTH`` 16   ``DESC_DEPTH`` 8
+========================== ================== =================
+Synthesized cells          37,233              34,067
+Placed instances           43,552              40,460
+Setup WNS after placement  +1.8 ps             +1.0 ps
+========================== ================== =================
 
 Placement results
 -----------------
 
-============================ ============ ============== ==============
-Figure                       ``ilkn_port`` ``ilkn_switch`` ``ilkn_switch``
-                             placement    placement      global route
-============================ ============ ============== ==============
-Outline (um)                 199.6 x 70.2 417.2 x 208.5  417.2 x 208.5
-Synthesized cells            34,067       31,161         31,161
-Placed instances             40,460       45,223         45,223
-Setup WNS (ps)               +1.0         -0.4           -91.7
-Setup TNS (ps)               0            -0.6           -16,034
-SLVT share of cells          0.0%         0.2%           0.2%
-Global-route overflow        not run      not run        17,807
-============================ ============ ============== ==============
+====================== ================ ================ ================
+Figure                 ``ilkn_port``    ``ilkn_switch``  ``ilkn_switch``
+                       placement        placement        global route
+====================== ================ ================ ================
+Outline (um)           199.6 x 70.2     417.2 x 208.5    417.2 x 208.5
+Synthesized cells      34,067           31,161           31,161
+Placed instances       40,460           45,223           45,223
+Setup WNS (ps)         +1.0             -0.4             -91.7
+Setup TNS (ps)         0                -0.6             -16,034
+SLVT share of cells    0.0%             0.2%             0.2%
+Global-route overflow  not run          not run          17,807
+====================== ================ ================ ================
 
 The partition's outline comes from 54% utilization of its synthesized cells
 plus the eight macros (4,956 um2 of cells, 2,247 um2 of macros, a core of
