@@ -48,7 +48,7 @@ Open, each with its figure in the table above or in `signoff/pending`:
 - The top's global route overflows in the band, and the band's wires cost 91 ps of setup slack after placement.
   The run record gives the paths and the congestion map.
 - Clock trees, routing, GDS, IR drop and the full `signoff run` at both levels have not been run.
-- The partition is 69% above its size estimate in placed instances, and the top is 83% above its own in synthesized cells. The plan's size
+- The partition is 69% above its size estimate in placed instances, and the top is 83% above its own in synthesized cells. The top's own placed cells (45,211 with taps and port buffers) are above the 34,000-cell planned ceiling of the limits, which the sign-off size check applies to the synthesized netlist (31,161 cells). The plan's size
   table is corrected in [doc/plan.rst](doc/plan.rst).
 
 ## Running it
@@ -92,4 +92,4 @@ Tools that the project needs, used where they are installed:
 | `doc/` | specification ([plan](doc/plan.rst)), [interface](doc/interface.rst), [design review](doc/design_review.rst), [integration notes](doc/integration.rst) |
 | `runs/` | the runs table and a record of each run that decided something |
 
-The figures above come from commit COMMIT.
+The figures above come from commit aa0a806, whose RTL, constraints and flow the later commits leave unchanged.
