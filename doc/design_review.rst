@@ -196,6 +196,7 @@ Run          Figure                                Result    Goal
 upright (second review, case 6). The top's global-route congestion report
 (R7) has been made, and it shows that the fix is not yet enough: the band
 overflows by 17,807 on M2, M4 and M6 (run record of the first placement), so
-R7 stays open. These covering runs have not been made yet: the ``gatesim``
-check on either netlist (R5, R6, R13), the ``size`` check (R14), and the
-``ir``, ``clocks`` and ``slack`` checks (R8, R9, R15).
+R7 stays open. The ``size`` check passes at both levels on the synthesized
+netlists (34,059 cells in the partition, 31,149 at the top, R14). These
+covering runs have not been made yet: the ``gatesim`` check on either netlist
+(R5, R6, R13), and the ``ir``, ``clocks`` and ``slack`` checks (R8, R9, R15).

@@ -30,6 +30,7 @@ rests on the macro's typical-only Liberty derated by 10%, so it is an estimate.
 | Top global-route overflow | 0 | 17,807 | `make grt-top` |
 | Partition instances | about 24,000 (ceiling 48,000) | 40,460 placed | `make place-port` |
 | Top cells | about 17,000 (ceiling 34,000) | 31,161 synthesized, 45,211 placed | `make synth-top place-top` |
+| Synthesized cells against 1.5 times the planned ceiling | at most 72,000 partition, 51,000 top | 34,059 and 31,149, size check passes | `signoff run --only size` |
 | Partition starting utilization | 54% | 54% | `make floorplan-port` |
 | Top outline | 2:1 | 417.2 x 208.5 um (2.001) | `make floorplan-top` |
 | Channels between partitions | at most 10 um | 9.98 um | `make floorplan-top` |
