@@ -201,6 +201,7 @@ module ilkn_switch_tb;
   int core_reset_cycles;
   realtime core_release_time;
   bit outputs_live;
+  bit reset_reached;
   bit counters_quiet;
 
   bit measure_on;
@@ -367,6 +368,13 @@ module ilkn_switch_tb;
   task automatic monitor_ports();
     string message;
     word_t word;
+
+    // Judge nothing before the power-up reset has reached the outputs, which start at random values
+    if (core_reset_cycles > RESET_REACH)
+      reset_reached = 1;
+    if (!reset_reached)
+      return;
+
     for (int p = 0; p < PORTS; p++) begin
 
       // Quiet ports while the synchronized reset is asserted
@@ -1940,6 +1948,7 @@ module ilkn_switch_tb;
     finished = 0;
     trace = 0;
     outputs_live = 0;
+    reset_reached = 0;
     counters_quiet = 0;
     measure_on = 0;
     measure_cycles = 0;
