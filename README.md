@@ -61,7 +61,7 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow
 through global placement with its constraint, placement and supply checks and the floorplan and
 scan check, and `signoff run --early` on the placed partition and on the synthesized top. It
-takes about 20 minutes on 15 cores.
+takes about 15 minutes on 15 cores.
 
 Other targets: `make synth-port floorplan-port place-port views-port` for the partition,
 `make synth-top floorplan-top place-top grt-top` for the top, `make check-floorplan` and
