@@ -158,7 +158,10 @@ Second review
    keep an output while a lightly filled queue waits without limit. A queue
    passed over by 16 bursts now ranks above every class, and its input and
    output are reserved as each becomes free until they are matched. Covered
-   by ``starve``.
+   by ``starve``. Still open: the bound of 18 bursts holds for one waiting
+   queue. With several waiting queues on one input, under 1- and 2-word
+   bursts and ``tx_ready`` high half the time, a unit run of the arbiter
+   measured waits of up to 32 bursts, and no bench run checks that case.
 4. **Receive link lost in mid-burst.** The read engine waits for the rest of
    the burst and holds its output for ever. An open burst that gets no word
    for 64 cycles in which ``rx_ready`` is high is now closed by a filler end
