@@ -14,7 +14,7 @@ PORT_RTL := $(call rtl_files,designs/ilkn_port.json)
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-port floorplan-port place-global-port place-port views-port \
-	synth-top floorplan-top place-top grt-top check-floorplan pictures pictures-routed ci-flow clean-flow
+	synth-top floorplan-top place-top grt-top check-floorplan pictures pictures-routed ir-maps ci-flow clean-flow
 
 # Yosys keeps merged Liberty files in a cache under TMPDIR, shared by every run on the machine, and
 # has been seen to read a stale one there, so each synthesis gets a cache of its own.
@@ -132,12 +132,20 @@ pictures: $(PORT)/3_place.odb $(TOP)/3_place.odb $(TOP)/4_grt.odb
 	@ls $(BUILD)/pictures/*.png
 
 # Pictures of the routed levels, with the wires shown
-pictures-routed: $(PORT)/6_final.odb $(TOP)/5_2_route.odb
+pictures-routed: $(PORT)/6_final.odb $(TOP)/6_final.odb
 	$(call run,pictures ilkn_port routed,PICTURE_LEVEL=ilkn_port PICTURE_DB=$(PORT)/6_final.odb PICTURE_STAGE=route \
 	  PICTURE_DIR=$(BUILD)/pictures QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/lib/pictures.tcl,$(PORT)/pictures_routed.log)
-	$(call run,pictures ilkn_switch routed,PICTURE_LEVEL=ilkn_switch PICTURE_DB=$(TOP)/5_2_route.odb PICTURE_STAGE=route \
+	$(call run,pictures ilkn_switch routed,PICTURE_LEVEL=ilkn_switch PICTURE_DB=$(TOP)/6_final.odb PICTURE_STAGE=route \
 	  PICTURE_DIR=$(BUILD)/pictures QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/lib/pictures.tcl,$(TOP)/pictures_routed.log)
 	@ls $(BUILD)/pictures/*_route.png
+
+# Static IR drop maps from each level's sign-off run (make signoff-port signoff-top first), at TT's 0.7 V
+ir-maps:
+	@mkdir -p $(BUILD)/pictures
+	python3 scripts/ir_map.py --ir $(BUILD)/signoff/ilkn_port/ir --supply 0.7 --def $(PORT)/6_final.def --bin 1 \
+	  --title ilkn_port --out $(BUILD)/pictures/ilkn_port_ir.png
+	python3 scripts/ir_map.py --ir $(BUILD)/signoff/ilkn_switch/ir --supply 0.7 --def $(TOP)/6_final.def --bin 2 \
+	  --title ilkn_switch --out $(BUILD)/pictures/ilkn_switch_ir.png
 
 # Flow through the partition's global placement, held to its constraints, placement and supplies
 ci-flow: $(PORT)/3_1_place_global.odb

@@ -21,7 +21,7 @@ $(TOP)/4_grt.hash: FORCE
 $(TOP)/4_grt.odb: $(TOP)/4_grt.hash $(TOP)/3_place.odb
 	$(call run,grt-top,FLOW_BUILD=$(TOP) FLOW_PORT=$(PORT) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/ilkn_switch/grt.tcl,$(TOP)/4_grt.log)
 	@sed 's/^/grt-top: /' $(TOP)/4_grt.rpt
-	@grep -E "^Total" $(TOP)/4_grt.log | tail -1 | sed 's/^/grt-top: overflow /'
+	@grep -E "^Total +[0-9]" $(TOP)/4_grt.log | tail -1 | sed 's/^/grt-top: overflow /'
 
 # Clock trunk, band trees and repair at both corners
 $(TOP)/4_cts.hash: FORCE
@@ -38,7 +38,7 @@ $(TOP)/5_1_grt.hash: FORCE
 
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.hash $(TOP)/4_cts.odb
 	$(call run,route-grt-top,FLOW_BUILD=$(TOP) FLOW_PORT=$(PORT) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/ilkn_switch/route_global.tcl,$(TOP)/5_1_grt.log)
-	@grep -E "^Total" $(TOP)/5_1_grt.log | tail -1 | sed 's/^/route-grt-top: overflow /'
+	@grep -E "^Total +[0-9]" $(TOP)/5_1_grt.log | tail -1 | sed 's/^/route-grt-top: overflow /'
 	@sed 's/^/route-grt-top: /' $(TOP)/5_1_grt.rpt
 
 # Detailed route. Fewer rounds (TOP_ROUTE_ROUNDS=0) give a routed database with markers left in it.

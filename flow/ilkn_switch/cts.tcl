@@ -238,6 +238,9 @@ for {set round 0} {$round < 8 && $port_pin_cap < 100} {incr round} {
     estimate_parasitics -placement
 }
 
+# Tie the new buffers' supply pins now: global_connect passes over cells that are kept from repair
+global_connect
+
 # Keep repair off the trunk and the table taps
 foreach inst [$block getInsts] {
     if {[regexp {^(trunk_|west_|east_|fabric_east_)} [$inst getName]]} {

@@ -38,6 +38,23 @@ foreach corner $corners {
 }
 report_slack before
 
+# Repair needs a routed database whose nets all connect: the incremental global route rebuilds each
+# touched net from its wires, and a net cut by open markers stops it (RSZ-0074). Above this many router
+# markers the stage passes the routed database on unrepaired and says so in its log and report.
+set eco_max_markers 1000
+set handle [open $build/5_2_route.rpt]
+regexp -line {^router_violations (\d+)} [read $handle] -> routed_markers
+close $handle
+if {$routed_markers > $eco_max_markers} {
+    puts "eco: not run, the routed database has $routed_markers router markers (at most $eco_max_markers for repair)"
+    file copy -force $build/5_2_route.rpt $build/5_3_eco.rpt
+    set handle [open $build/5_3_eco.rpt a]
+    puts $handle "eco_not_run router_violations $routed_markers over $eco_max_markers"
+    close $handle
+    write_db $build/5_3_eco.odb
+    exit
+}
+
 # Stop here when both corners are met
 set setup_met [expr {[sta::worst_slack -corner slow -max] >= 0 && [sta::worst_slack -corner fast -max] >= 0}]
 set hold_met [expr {[sta::worst_slack -corner slow -min] >= 0 && [sta::worst_slack -corner fast -min] >= 0}]

@@ -24,11 +24,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ilkn_port
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# Reach the tables' M4 supply stripes through M5 straps over them
+# Reach the tables' M4 supply stripes through M5 straps over them, and the M5 straps through M6 straps
+# across them, since M5 and M7 both run north and never cross: with M5 to M7 alone, tables that no M7
+# strap of a rail covered had that rail's pins cut off from the grid.
 define_pdn_grid -name tables -voltage_domains CORE -macro -cells fakeregfile_128x64 \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid tables -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid tables -layer M6 -width 0.288 -spacing 0.288 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid tables -layers {M4 M5}
-add_pdn_connect -grid tables -layers {M5 M7}
+add_pdn_connect -grid tables -layers {M5 M6}
+add_pdn_connect -grid tables -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
