@@ -515,6 +515,17 @@ Skew over all registers of the block           100 ps
 ``clk_fabric`` drives only the AHB logic, the fabric side of the handshake and
 the table write ports at the band's ends.
 
+Inside the partition the tree builder clocks only the registers. The eight
+macros and the 64 clock gates of the remap entries (nine registers each) are
+taken off the clock net before the tree is built and hung on it afterwards by
+script: each macro through a buffer of its own at a tap about 70 ps ahead of
+the registers' mean at SS, and each gate, sized ICGx3 since it drives its
+registers without a buffer, at a tap where its registers arrive with the
+others. Left to the tree builder, the gates had a tree of their own beside the
+registers' one, balanced by estimate, and their registers were clocked about
+130 ps ahead of the others once routed (run record
+``2026-12-21-partition-clock-and-repair``).
+
 Power grid
 ----------
 
@@ -528,6 +539,7 @@ Partition  M5       0.12         5.4          Straps, and the macros' M4 stripes
 Partition  M6       0.288        5.4          Straps, the partition's supply pins
 Top        M1, M2   0.018        0.54         Rails of the band's cells
 Top        M5       0.12         2.16         Over the tables' M4 stripes
+Top        M6       0.288        5.4          Across the tables, from M5 to M7
 Top        M7       0.544        10.8         Straps onto the partitions' M6
 Top        M8, M9   1.6          10.0         Mesh under the bumps
 ========== ======== ============ ============ =================================

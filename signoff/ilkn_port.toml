@@ -4,10 +4,14 @@ include = "signoff/ilkn_port.limits.toml"
 patience = 2
 design = "designs/ilkn_port.json"
 
+# The partition's build folder; -D port_build=FOLDER judges a trial build in another folder
+[vars]
+port_build = "build/ilkn_port"
+
 [files]
-synth = "build/ilkn_port/1_synth.v"
-odb = "build/ilkn_port/6_final.odb"
-gds = "build/ilkn_port/6_final.gds"
+synth = "$port_build/1_synth.v"
+odb = "$port_build/6_final.odb"
+gds = "$port_build/6_final.gds"
 
 [[mode]]
 name = "func"

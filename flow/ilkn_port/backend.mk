@@ -15,7 +15,7 @@ PORT_SDC := $(wildcard constraints/ilkn_port/*.sdc constraints/common/*.sdc)
 
 # Clock tree, with the macros hung on it ahead of the registers
 $(PORT)/4_1_cts.hash: FORCE
-	$(call hash,$(PORT_BACKEND) flow/ilkn_port/cts.tcl $(PORT_SDC),$(THREADS))
+	$(call hash,$(PORT_BACKEND) flow/ilkn_port/cts.tcl flow/ilkn_port/clock_gates.tcl $(PORT_SDC),$(THREADS))
 
 $(PORT)/4_1_cts.odb: $(PORT)/4_1_cts.hash $(PORT)/3_place.odb
 	$(call run,cts-port tree,FLOW_BUILD=$(PORT) $(OPENROAD) flow/ilkn_port/cts.tcl,$(PORT)/4_1_cts.log)
@@ -23,18 +23,18 @@ $(PORT)/4_1_cts.odb: $(PORT)/4_1_cts.hash $(PORT)/3_place.odb
 
 # Timing repair on the tree
 $(PORT)/4_cts.hash: FORCE
-	$(call hash,$(PORT_BACKEND) flow/ilkn_port/cts_repair.tcl $(PORT_SDC),$(THREADS))
+	$(call hash,$(PORT_BACKEND) flow/ilkn_port/cts_repair.tcl flow/ilkn_port/repair.tcl $(PORT_SDC),$(THREADS))
 
 $(PORT)/4_cts.odb: $(PORT)/4_cts.hash $(PORT)/4_1_cts.odb
 	$(call run,cts-port repair,FLOW_BUILD=$(PORT) $(OPENROAD) flow/ilkn_port/cts_repair.tcl,$(PORT)/4_cts.log)
 	@sed 's/^/cts-port: /' $(PORT)/4_cts.rpt
 
 $(PORT)/5_1_grt.hash: FORCE
-	$(call hash,$(PORT_BACKEND) flow/ilkn_port/grt.tcl $(PORT_SDC),$(THREADS))
+	$(call hash,$(PORT_BACKEND) flow/ilkn_port/grt.tcl flow/ilkn_port/repair.tcl $(PORT_SDC),$(THREADS))
 
 $(PORT)/5_1_grt.odb: $(PORT)/5_1_grt.hash $(PORT)/4_cts.odb
 	$(call run,grt-port,FLOW_BUILD=$(PORT) $(OPENROAD) flow/ilkn_port/grt.tcl,$(PORT)/5_1_grt.log)
-	@grep -E "^Total" $(PORT)/5_1_grt.log | tail -1 | sed 's/^/grt-port: overflow /'
+	@grep -E "^Total +[0-9]" $(PORT)/5_1_grt.log | tail -1 | sed 's/^/grt-port: overflow /'
 	@sed 's/^/grt-port: /' $(PORT)/5_1_grt.rpt
 
 # Detailed route. Fewer rounds (PORT_ROUTE_ROUNDS=1) give a routed database with markers left in it.
@@ -70,13 +70,13 @@ $(PORT)/6_final.odb: $(PORT)/6_final.hash $(PORT_ROUTED)
 # Stream out with the cell layouts. The macro model has no layout, so its cell may stay empty.
 PORT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
-PORT_GDS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+PORT_CELL_GDS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 
 $(PORT)/6_final.gds: $(PORT)/6_final.odb
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  --output $(PORT)/klayout.lyt --lef-files $(PORT_LEFS) --reference-dir $(PORT)
 	$(call run,gds-port,GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name=ilkn_port -rd in_def=$(PORT)/6_final.def \
-	  -rd in_files="$(PORT_GDS)" -rd seal_file="" -rd out_file=$(PORT)/6_final.gds -rd tech_file=$(PORT)/klayout.lyt \
+	  -rd in_files="$(PORT_CELL_GDS)" -rd seal_file="" -rd out_file=$(PORT)/6_final.gds -rd tech_file=$(PORT)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py,$(PORT)/6_final_gds.log)
 	@if grep -E "WARNING|ERROR" $(PORT)/6_final_gds.log | grep -v "GDS_ALLOW_EMPTY"; then echo "gds-port: FAILED, see $(PORT)/6_final_gds.log"; rm -f $@; exit 1; fi
 	@ls -l $@ | awk '{print "gds-port: " $$5 " bytes"}'

@@ -2,6 +2,7 @@
 
 source flow/ilkn_port/setup.tcl
 source flow/lib/backend.tcl
+source flow/ilkn_port/clock_gates.tcl
 
 read_db $build/3_place.odb
 read_corner_libs {slow fast}
@@ -16,11 +17,17 @@ set_wire_rc -clock -layer M5
 # Take the macro clock pins off the net, so that the tree builder gives them no macro tree of their own
 set macro_clock_pins [take_macro_clock_pins clk_core]
 
+# Take the clock gates off too, so that the builder gives them no tree of their own
+set gate_clock_pins [take_gate_clock_pins clk_core ICGx3_ASAP7_75t_L]
+
 # Build the register tree
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Hang each gate on the tree where its registers arrive with the others
+hang_gate_clocks $gate_clock_pins 100 slow
 
 # Hang each macro on the tree at a tap about 70 ps ahead of the registers at SS, for the macros' input hold
 set macro_lead 70

@@ -2,6 +2,7 @@
 
 source flow/ilkn_port/setup.tcl
 source flow/lib/backend.tcl
+source flow/ilkn_port/repair.tcl
 
 read_db $build/4_1_cts.odb
 read_corner_libs {slow fast}
@@ -21,16 +22,13 @@ detailed_placement
 
 # Repair setup at both corners, with SLVT allowed where a path needs it
 allow_slvt 1
-set setup_margin 10
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_setup 10
 detailed_placement
 
-# Repair hold with LVT buffers. The margin covers the step from placement estimates to extracted wires.
-allow_slvt 0
-set hold_margin 15
+# Repair hold. The margin covers the step from placement estimates to extracted wires.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 15
+repair_hold 15 15
 detailed_placement
 check_placement -verbose
 

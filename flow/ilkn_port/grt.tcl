@@ -2,6 +2,7 @@
 
 source flow/ilkn_port/setup.tcl
 source flow/lib/backend.tcl
+source flow/ilkn_port/repair.tcl
 
 read_db $build/4_cts.odb
 read_corner_libs {slow fast}
@@ -22,6 +23,19 @@ foreach {layer adjustment} {M2 0.25 M3 0.1 M4 0.05 M5 0.1 M6 0.05} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 12 -congestion_report_file $build/5_1_grt_congestion.rpt -allow_congestion -verbose
+
+# Repair on routed parasitics, then legalize and reroute the nets that moved. The placement estimate
+# had left one BUFx2 driving 24 of the tx_ready enables, 187 ps at SS once its wires were routed.
+estimate_parasitics -global_routing
+report_corners $build/5_1_grt_before.rpt {slow fast}
+allow_slvt 0
+repair_design
+allow_slvt 1
+repair_setup 5
+repair_hold 10 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_grt_congestion_incremental.rpt -allow_congestion
 
 # Check antennas by the technology's rules
 check_antennas -report_file $build/5_1_grt_antenna.rpt

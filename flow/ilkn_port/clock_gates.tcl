@@ -1,0 +1,91 @@
+# Partition clock gates on the register tree
+#
+# The tree builder puts clock gates on a tree of their own beside the registers' tree and balances the
+# two by estimate. Here the 64 remap entries' gates, nine registers each, came out 36 ps ahead of the
+# other registers at placement and about 130 ps ahead once routed, since their short tree did not
+# slow down with the long one. These procedures take the gates off the clock net before the tree is
+# built, and then hang each gate on the registers' tree at a tap where its own registers arrive on
+# the registers' mean, so that both slow down together.
+
+# Disconnect the clock gates' clock pins from a clock port's net and return them. Each gate drives its
+# nine registers with no buffer below it, so it takes the gate_cell size: with ICGx1 the gates' own
+# delay left a few of them 50 ps late even on the earliest tap within reach.
+proc take_gate_clock_pins {clock_port gate_cell} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $clock_port] getNet]
+    set master [[ord::get_db] findMaster $gate_cell]
+    set taken {}
+    foreach iterm [$net getITerms] {
+        if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+        lappend taken $iterm
+    }
+    foreach iterm $taken {
+        $iterm disconnect
+        [$iterm getInst] swapMaster $master
+    }
+    puts "clock: took [llength $taken] clock gate pins off [$net getName], as $gate_cell"
+    return $taken
+}
+
+# Clock pins of the registers behind one gate
+proc gate_register_pins {gate_iterm} {
+    set pins {}
+    foreach out [[$gate_iterm getInst] getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+        foreach iterm [[$out getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lappend pins [sta::find_pin [$iterm getName]]
+        }
+    }
+    return $pins
+}
+
+# Connect each gate to a tap of the free tree within tap_reach um, where the gate's registers land on
+# the mean of the free registers at the given corner. Later rounds take the gate's own delay that the
+# round before measured.
+proc hang_gate_clocks {gate_iterms tap_reach corner {clock_port clk_core}} {
+    set target [mean_of [pin_arrivals [register_clock_pins] $corner $clock_port]]
+    puts [format "clock: gate target %.1f ps at %s" $target $corner]
+
+    # Arrival and place of every free tap
+    set candidates {}
+    foreach iterm [free_clock_taps $clock_port] {
+        set arrival [pin_arrivals [list [sta::find_pin [$iterm getName]]] $corner $clock_port]
+        if {![llength $arrival]} continue
+        lappend candidates [list $iterm [lindex $arrival 0] {*}[iterm_centre $iterm]]
+    }
+    puts "clock: [llength $candidates] taps on the free tree"
+
+    set reach [ord::microns_to_dbu $tap_reach]
+    set delays {}
+    foreach gate $gate_iterms { dict set delays [$gate getName] 30.0 }
+    for {set round 1} {$round <= 3} {incr round} {
+        foreach gate $gate_iterms {
+            lassign [iterm_centre $gate] x y
+            set want [expr {$target - [dict get $delays [$gate getName]]}]
+            set best ""
+            foreach candidate $candidates {
+                lassign $candidate iterm arrival tap_x tap_y
+                set manhattan [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+                if {$manhattan > $reach} continue
+                set score [expr {abs($arrival - $want) + 0.3 * [ord::dbu_to_microns $manhattan]}]
+                if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $iterm] }
+            }
+            if {$best eq ""} { error "clock: no tap within $tap_reach um of [$gate getName]" }
+            if {[$gate getNet] ne "NULL"} { $gate disconnect }
+            $gate connect [[lindex $best 1] getNet]
+        }
+        estimate_parasitics -placement
+        set errors {}
+        foreach gate $gate_iterms {
+            set own [mean_of [pin_arrivals [gate_register_pins $gate] $corner $clock_port]]
+            set at_gate [lindex [pin_arrivals [list [sta::find_pin [$gate getName]]] $corner $clock_port] 0]
+            dict set delays [$gate getName] [expr {$own - $at_gate}]
+            lappend errors [expr {$own - $target}]
+        }
+        set worst [tcl::mathfunc::max {*}[lmap error $errors { expr {abs($error)} }]]
+        puts [format "clock: round %d gates' registers from %+.1f to %+.1f ps of the target" $round \
+            [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
+        if {$worst < 8.0} break
+    }
+}
