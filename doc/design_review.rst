@@ -198,16 +198,20 @@ Run          Figure                                Result    Goal
 ``make check-floorplan`` passes on both placed levels, with every table
 upright (second review, case 6). The top's global-route congestion report
 (R7) shows that the fix is not yet enough. The band overflowed by 17,807 on
-M2, M4 and M6 at the first placement, and by 5,894 with the frozen RTL and a
-routability-driven placement (run record of the top's first pass), so R7
-stays open. The ``size`` check passes at both levels on the synthesized
+M2, M4 and M6 at the first placement, by 5,894 with the frozen RTL and a
+routability-driven placement (run record of the top's first pass), and by
+6,953 once M6 straps crossed the tables (run record
+``2026-12-21-top-final-and-signoff``), so R7 stays open. The ``size`` check passes at both levels on the synthesized
 netlists (38,406 cells in the partition, 36,901 at the top, R14).
 
-The partition's full sign-off run gives these covering results. ``gatesim``
-passes on the synthesized and the final netlist (R5, R6, R13). ``ir`` fails
-at 1.15% against the partition's 0.5% (R8), counting about 8.8 mW a macro.
-``clocks`` fails on port-register skew by 4.2 ps at SS (R9), because the
-macro taps load the upper tree on routed wires. ``slack`` fails on the
-unfinished route. Its worst hold path is a scan shift path, and whether any
-macro input misses hold (R15) was not read. The top's
-runs for R8, R9 and R15 have not been made.
+The partition's full sign-off run (run record
+``2026-12-21-partition-clock-and-repair``) gives these covering results.
+``gatesim`` passes on the synthesized and the final netlist (R5, R6, R13).
+``ir`` fails at 1.14% against the partition's 0.5% (R8), counting each
+macro's own typical power plus 2.5 mW. ``clocks`` passes every item: port
+registers sit within 39.8 ps of the mean at SS against sign-off's 44.4 ps
+(R9), though not yet within the plan's 35 ps. Hold is met at every corner,
+macro inputs included (R15), with the macros clocked 83 to 127 ps ahead of
+the registers at SS at global route; setup misses by 120.7 ps into the
+macros' write data, on the unrepaired route. The top's sign-off run and the
+flat checks are in run record ``2026-12-21-top-final-and-signoff``.

@@ -25,6 +25,16 @@ Date       Level       Stage          WNS (ps) TNS (ps)  Hold  Overflow  DRC    
 2026-12-21 ilkn_switch global route   -102.2   -394      -34.7 5,894     n/r    65,821       `top <2026-12-21-top-back-end.rst>`_
 2026-12-21 ilkn_switch detailed route n/r      n/r       n/r   n/r       47,710 65,821       `top <2026-12-21-top-back-end.rst>`_
 2026-12-21 ilkn_port   sign-off       -196.5   -59,030   -71.8 n/r       1,160  6,653        `sign-off <2026-12-21-partition-signoff.rst>`_
+2026-12-21 ilkn_switch final          -105.7   -2,984    -32.8 n/r       47,710 65,821       `top final <2026-12-21-top-final-and-signoff.rst>`_
+2026-12-21 ilkn_port   clock tree     +12.5    0         +15.0 n/r       n/r    8,904        `partition p2 <2026-12-21-partition-clock-and-repair.rst>`_
+2026-12-21 ilkn_port   global route   -53.8    -2,491    -1.3  417       n/r    8,996        `partition p2 <2026-12-21-partition-clock-and-repair.rst>`_
+2026-12-21 ilkn_port   clock tree     +10.8    0         +13.7 n/r       n/r    8,840        `partition p3 <2026-12-21-partition-clock-and-repair.rst>`_
+2026-12-21 ilkn_port   global route   -79.6    -1,101    +7.1  288       n/r    8,877        `partition p3 <2026-12-21-partition-clock-and-repair.rst>`_
+2026-12-21 ilkn_port   final          -120.7   -5,224    +1.0  n/r       30,424 8,877        `partition p3 <2026-12-21-partition-clock-and-repair.rst>`_
+2026-12-21 ilkn_port   sign-off       -120.7   -5,335    +0.8  n/r       1,218  6,539        `partition p3 <2026-12-21-partition-clock-and-repair.rst>`_
+2026-12-21 ilkn_switch clock tree     -136.9   -721      -37.7 n/r       n/r    65,748       `top t2 <2026-12-21-top-final-and-signoff.rst>`_
+2026-12-21 ilkn_switch global route   -143.6   -687      -25.9 6,953     n/r    65,814       `top t2 <2026-12-21-top-final-and-signoff.rst>`_
+2026-12-21 ilkn_switch final          -166.7   -11,940   -30.9 n/r       50,825 65,814       `top t2 <2026-12-21-top-final-and-signoff.rst>`_
 ========== =========== ============== ======== ========= ===== ========= ====== ============ ==========================
 
 n/r: not reached at that stage (hold is judged after the clock tree, DRC

@@ -18,9 +18,12 @@ calendar tables in the band.
 
 The design is not signed off. The RTL is frozen at commit `877c63a` (see [doc/plan.rst](doc/plan.rst),
 section RTL freeze). Bench figures come from `signoff run --only bench` on the RTL. Layout figures come
-from the flow's own timer in the runs named, with eight threads. Both levels have a first routed
-database, and neither routes clean yet. Slow-corner slack rests on the macro's typical-only Liberty
-derated by 10%, so it is an estimate.
+from the runs named, with eight threads: the partition's second pass (run record
+[2026-12-21-partition-clock-and-repair](runs/2026-12-21-partition-clock-and-repair.rst)) and the top
+built on the first pass's partition views (run record
+[2026-12-21-top-final-and-signoff](runs/2026-12-21-top-final-and-signoff.rst)). Both levels have a
+routed database and GDS after one round of detailed routing, and neither routes clean yet. Slow-corner
+slack rests on the macro's typical-only Liberty derated by 10%, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -28,43 +31,48 @@ derated by 10%, so it is an estimate.
 | First word out after it arrives, uncontended | at most 16 cycles | 12 cycles | bench `test=latency` |
 | Output rate with `tx_ready` high two cycles in three | at least 60% of cycles | 66.67% | bench `test=rate` |
 | Coverage of lines and branches | at least 90% at each level | 99.4% and 99.4% partition, 99.0% and 98.6% top | `signoff run --only coverage` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass, routing, drc, lvs, slack, clocks, electrical, ir and record fail | `signoff run signoff/ilkn_port.toml` |
-| Partition setup and hold, final database | met at SS and FF | setup -196.5 ps SS, hold -71.8 ps FF | `signoff run signoff/ilkn_port.toml` |
-| Partition router markers and DRC | 0 | 41,072 router markers, 1,160 deck markers | `signoff run signoff/ilkn_port.toml` |
-| Partition static IR drop | 0.5% | 1.15% (VSS), counting 8.8 mW a macro | `signoff run signoff/ilkn_port.toml` |
-| Top router markers after one round | 0 | 47,710 | `make route-top TOP_ROUTE_ROUNDS=0` |
-| Top setup and hold at global route | met at SS and FF | setup -102.2 ps SS, hold -34.7 ps FF | `make route-grt-top` |
-| Top global-route overflow | 0 | 5,894 | `make route-grt-top` |
-| Top clock: root to partition pin, insertion, band skew | 300 ps, 600 ps, 100 ps | 272.8 ps, 542.5 ps, 18.5 ps (SS, flow's timer) | `make cts-top` |
-| Partition port registers from the clock mean | within 35 ps | -34.4 to +48.7 ps at SS after global route | `make grt-port` |
-| Partition instances | about 24,000 (ceiling 48,000) | 49,882 placed and routed | `make final-port` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; routing, drc, lvs, slack, electrical, ir and record open; clocks failed only on its pending row, since removed | `signoff run signoff/ilkn_port.toml` |
+| Partition setup and hold, final database | met at SS and FF | setup -120.7 ps SS; hold met (+0.8 ps) | `signoff run signoff/ilkn_port.toml` |
+| Partition router markers and DRC | 0 | 29,893 router markers and 6,455 traced shorts; 1,218 deck markers | `signoff run signoff/ilkn_port.toml` |
+| Partition static IR drop | 0.5% | 1.14% (VSS), counting the macros' own power plus 2.5 mW each | `signoff run signoff/ilkn_port.toml` |
+| Partition clock skew, all registers and port registers | 100 ps; 35 ps (sign-off's bar 44.4 ps) | 67.8 ps; 39.8 ps at SS | `signoff run signoff/ilkn_port.toml` |
+| Top sign-off | SIGNOFF PASS | no verdict: the sign-off process outgrows the machine's memory while it judges routing (pending row with `tool:`); of the checks it finished, grid, macros, electrical and slack fail and ir could not run | `signoff run signoff/ilkn_switch.toml` |
+| Top setup and hold, final database | met at SS and FF | setup -157.5 ps SS (`pN_tx_ready`), hold -40.2 ps FF | `signoff run signoff/ilkn_switch.toml` |
+| Top router markers after one round | 0 | 50,825 | `make route-top TOP_ROUTE_ROUNDS=0` |
+| Top global-route overflow | 0 | 6,953 | `make route-grt-top` |
+| Top clock: root to partition pin, band insertion, band skew | 300 ps, 600 ps, 100 ps | 271.8 ps, 542.1 ps, 20.8 ps (SS, flow's timer after the tree) | `make cts-top` |
+| Flat timing of the assembled block | met at SS and FF | setup -120.7 ps SS (inside the partition), hold -19.1 ps FF (top pins into the partitions) | `make own-checks` |
+| Flat clock insertion and skew; port registers | 600 ps and 100 ps; 35 ps | insertion 617.6 ps SS; skew 198.5 ps with the early macros, 88.8 ps over the registers alone; port registers 50.2 ps SS | `make own-checks` |
+| SLVT share of cells | at most 35% | 0.42% of the assembled block (0.94% band, 0.29% partition) | `make own-checks` |
+| Scan shift through every chain | all chains shift | 20 chains, 39,410 flops shift on the top's final netlist | `make scan-sim-top` |
+| Partition instances | about 24,000 (ceiling 48,000) | 47,676 placed and routed | `make final-port` |
 | Top cells | about 17,000 (ceiling 34,000) | 36,901 synthesized, within the size check's 51,000 | `make synth-top` |
 | Partition starting utilization | 54% | 53.7% | `make floorplan-figures` |
 | Top outline | 2:1 | 421.536 x 210.66 um (2.001) | `make floorplan-top` |
 | Channels between partitions | at most 10 um | 9.984 um | `make floorplan-top` |
-| SLVT share of cells | at most 35% | 0.0% partition, 0.8% top | `make final-port route-grt-top` |
 | Memory BIST over all 40 macros | passes | passes on RTL and on the synthesized partition | bench `test=bist`, `signoff --only gatesim` |
 
 ## What is closed and what is open
 
 Closed: the RTL of both levels, frozen, with twelve bench runs, coverage and mutant checks at both
-levels in CI; the four-state simulation; the flow to GDS at both levels as make stages; the scan shift
-simulation, flat timing, flat clock, SLVT and floorplan checks, each seen to fail on its negative
-case.
+levels in CI; the four-state simulation; the flow to GDS at both levels as make stages; `signoff run`
+in full at the partition; the scan shift simulation, flat timing, flat clock, SLVT and floorplan checks,
+each seen to fail on its negative case and run on the final databases.
 
 Open, each with its figure in the table above or in `signoff/pending`:
-- The partition does not route clean: 35,808 router markers after the first round, and the second
-  round did not converge in half an hour. Utilization after the tree is 65%, with 4,165 hold buffers.
-  The run record [runs/2026-12-21-partition-back-end.rst](runs/2026-12-21-partition-back-end.rst)
-  gives the cause as far as it was read and the next steps.
-- The top's band still overflows (5,894 at global route), and the partitions' `tx_ready` inputs miss
-  setup by about 100 ps at the top. See [runs/2026-12-21-top-back-end.rst](runs/2026-12-21-top-back-end.rst).
-- The top's ECO stage stopped with RSZ-0074 on the routed database, so the top's final database, GDS,
-  extraction, IR drop with the bump sources and the top's `signoff run` were not reached. The
-  partition's `signoff run` ([runs/2026-12-21-partition-signoff.rst](runs/2026-12-21-partition-signoff.rst))
-  and its misses stand in `signoff/pending`.
-- The own flat checks and the scan shift simulation of the top need the top's final netlist and
-  parasitics, and have not run on final databases.
+- Neither level routes clean. The partition leaves 30,424 router markers after the first round; a
+  second round brought them to about 21,500 at 80% of its area in 33 minutes before it was stopped,
+  so that the sign-off runs had the cores. Its overflow at global route is 288, with the horizontal layers short across the row of
+  macros.
+- The top's band overflows (6,953 at global route), and the partitions' `tx_ready` inputs miss setup
+  at the top. The top's grid still leaves three tables' supply pins cut off.
+- The top's `signoff run` gives no verdict: it is stopped at the machine's memory while it judges
+  routing on the top's 50,825 router markers. The pending row of `routing` starts with `tool:`, and the
+  flow's marker count stands in; the other checks ran, and their misses stand in `signoff/pending`.
+  The top's IR drop at the bump sources was not computed while three tables are cut off from the grid,
+  so only the partition's IR map is committed (`runs/pictures/ilkn_port_ir.png`).
+- Partition setup misses by 120.7 ps into the macros' write data on unrepaired routed wires; repair
+  on the routed database waits for a clean route.
 - The clock trunk runs along the south margin and north over the southern partitions instead of up
   the channel and along the band, for the reason given in the plan's Clock section.
 
@@ -87,7 +95,8 @@ Stage targets: `make synth-port floorplan-port place-port cts-port grt-port rout
 gds-port views-port` for the partition, and `make synth-top floorplan-top place-top cts-top
 route-grt-top route-top eco-top final-top bumps-top` for the top. Each stage saves its database under
 `build/` and is redone only when the content of its inputs changes. `make pictures pictures-routed`
-draws the layouts, and `tb/run.sh [run ...]` builds the bench in Verilator and runs it.
+draws the layouts, `make ir-maps` the static drop of each level from its sign-off run, and
+`tb/run.sh [run ...]` builds the bench in Verilator and runs it.
 
 Tools that the project needs, used where they are installed:
 
