@@ -138,6 +138,21 @@ module port_cal (
     end
   end
 
-  overflow_check : assert property (@(posedge clk) disable iff (reset) !(push && !pop && fifo_count == 4'(FIFO_DEPTH)));
+`ifndef SYNTHESIS
+  // Hold the check off until the first reset, because every flop starts at a random value
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  overflow_check : assert property (@(posedge clk) disable iff (reset || !checks_on) !(push && !pop && fifo_count == 4'(FIFO_DEPTH)));
+`endif
 
 endmodule

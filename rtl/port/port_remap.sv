@@ -79,7 +79,22 @@ module port_remap (
   end
 
   // A second write inside this window would change the data at a gated edge
-  write_spacing_check : assert property (@(posedge clk) disable iff (reset) !(write_request && (write_pending || write_strobe)));
+`ifndef SYNTHESIS
+  // Hold the check off until the first reset, because every flop starts at a random value
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  write_spacing_check : assert property (@(posedge clk) disable iff (reset || !checks_on) !(write_request && (write_pending || write_strobe)));
+`endif
 
   // Read ports
   assign lookup_entry = table_entry[lookup_channel];

@@ -322,7 +322,22 @@ module port_rx (
     end
   end
 
-  skid_overflow_check : assert property (@(posedge clk) disable iff (reset) skid_count <= 2'(SKID_DEPTH));
+`ifndef SYNTHESIS
+  // Hold the check off until the first reset, because every flop starts at a random value
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  skid_overflow_check : assert property (@(posedge clk) disable iff (reset || !checks_on) skid_count <= 2'(SKID_DEPTH));
+`endif
 
   // Register the counter events
   always_ff @(posedge clk) begin

@@ -150,6 +150,21 @@ module port_tx #(
   end
 
   // A word arriving at a full buffer means the stall loop is longer than STALL_LOOP
-  overflow_check : assert property (@(posedge clk) disable iff (reset) !(push && !pop && fifo_count == COUNT_BITS'(FIFO_DEPTH)));
+`ifndef SYNTHESIS
+  // Hold the check off until the first reset, because every flop starts at a random value
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  overflow_check : assert property (@(posedge clk) disable iff (reset || !checks_on) !(push && !pop && fifo_count == COUNT_BITS'(FIFO_DEPTH)));
+`endif
 
 endmodule
