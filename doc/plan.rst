@@ -619,3 +619,14 @@ top 421.536 x 210.66 um).
 
 A later RTL change needs a reason from a report, a review or a failing test,
 and is listed here with that reason and its commit.
+
+============ ================================================================
+Commit       Change and reason
+============ ================================================================
+``61e1f68``  The concurrent assertions of ``port_rx``, ``port_remap``,
+             ``port_tx`` and ``port_cal`` wait for a first reset. Reason: the
+             top's ``gatesim`` simulates the partitions as RTL from random
+             starts, and these assertions fired at time 0, failing all 24
+             items (run record ``2026-12-21-top-final-and-signoff``).
+             Simulation only; synthesis ignores assertions.
+============ ================================================================

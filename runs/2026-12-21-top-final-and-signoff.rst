@@ -101,8 +101,8 @@ Sign-off of t2
 ``signoff run signoff/ilkn_switch.toml`` was started three times on t2, the
 first two beside the partition's routers and sign-off, the last alone with
 3 cores and a 45 GB cap. None reached a verdict: each time the sign-off
-process grew while it judged ``routing`` and was stopped by the kernel, at
-the cap:
+process grew after its ``ir`` item, while the routed wires were traced for
+``routing`` and the deck ran, and was stopped by the kernel at the cap:
 
 .. code-block:: text
 
@@ -113,8 +113,34 @@ the cap:
    07:22:59 32 GB routing drc rtl
    07:24:29 43 GB routing drc rtl
 
-The partition's run, with 30,424 router markers, peaked at 14.9 GB. The
-checks that finished before the stop, in the last run:
+A run of the checks that had not been reached, without ``routing``
+(``--only mutants,gatesim,rtl,drc,lvs,clocks,sdc,constrained,exceptions,record``,
+own output folder), was stopped the same way at 43 GB while it ran the deck
+and traced the wires for ``lvs``. The partition's full run, with 30,424
+router markers, peaked at 14.9 GB. ``routing``, ``drc`` and ``lvs`` of the top
+therefore stand in ``signoff/pending`` with reasons that start with
+``tool:``, and the flow's own count of router markers (50,825 after one
+round) stands in for them.
+
+That run had finished ``gatesim`` first, and it failed all 24 items:
+
+.. code-block:: text
+
+   [0] %Error: port_rx.sv:325: Assertion failed in
+       ilkn_switch_tb.dut.u_u_port0.u_rx.skid_overflow_check: 'assert' failed.
+   [0] %Error: port_remap.sv:82: Assertion failed in
+       ilkn_switch_tb.dut.u_u_port0.u_remap.write_spacing_check: 'assert' failed.
+
+At the top, sign-off simulates the partitions as RTL from random starts, and
+four concurrent assertions of the partition fired at time 0 on random
+register values, before any reset (listed as a known weakness since the
+first pass). They now wait for a first reset, as the arbiter's and the read
+engine's checks already did (commit ``61e1f68``, listed in the plan's RTL
+freeze section; simulation only). ``gatesim`` then passed 24 of 24 items
+(``--only gatesim``, own output folder, 369 s), and CI passed on a clean
+clone of that commit (``ci: 6 passed, 0 failed``, 12.6 minutes).
+
+The results of the checks that finished, over these runs:
 
 ============ ====== ==========================================================
 Check        Result Figure or reason
@@ -122,11 +148,12 @@ Check        Result Figure or reason
 lock, design pass   and rebuilt passes: the bump sources equal the committed copy
 size         pass   36,901 synthesized cells
 structure    pass   listed constant outputs and unread inputs only
-equiv        pass   6 of 6 items
+equiv, rtl   pass   6 of 6 items each
 crossings    pass   9 of 9 items
 placement    pass   4 of 4 items
 bench        pass   16 of 16 runs
 coverage     pass   3 of 3 items
+gatesim      pass   24 of 24 items, after the assertion change
 power        pass   4 of 4 items
 corners      pass   and parasitics pass
 grid         fail   three tables' pins cut off (110 on VDD, 56 on VSS)
@@ -135,20 +162,18 @@ ir           error  VDD and VSS are not in one piece (check grid)
 electrical   fail   561 pins over the slew limit at SS, worst 1,313 ps
 slack        fail   setup -157.5 ps at SS (``p1_tx_ready`` to ``u_port1/tx_ready``),
                     hold -40.2 ps at FF (``p2_tx_ready`` to ``u_port2/tx_ready``)
-routing      none   the process was stopped while it judged this check
+mutants      pass   2 of 2 items, in CI (``make ci``)
+clocks       pass   16 of 16 items (``--only rtl,clocks,sdc,constrained,exceptions``)
+sdc          pass   23 of 23 items, and constrained and exceptions pass
+routing      none   stopped at the machine's memory (``tool:``)
+drc, lvs     none   stopped at the machine's memory (``tool:``)
 ============ ====== ==========================================================
 
 The grid now leaves three tables cut off, against eight before. Where a
 table's M6 straps find no M7 strap of a rail within the table's halo, that
 rail stays cut off; the straps need to reach past the halo, or the tables
-need M7 straps of both rails over them. The checks that the stopped runs had
-not reached were run on their own (``--only
-mutants,gatesim,rtl,drc,lvs,clocks,sdc,constrained,exceptions,record``, own
-output folder); their results follow.
-
-The ``routing`` item stands in ``signoff/pending`` with a reason that starts
-with ``tool:``, and the flow's own count of router markers (50,825 after one
-round) stands in for it. Every other miss stands there with its figure.
+need M7 straps of both rails over them. Every miss stands in
+``signoff/pending`` with its figure.
 
 Own checks on the final databases
 ---------------------------------

@@ -35,10 +35,12 @@ Date       Level       Stage          WNS (ps) TNS (ps)  Hold  Overflow  DRC    
 2026-12-21 ilkn_switch clock tree     -136.9   -721      -37.7 n/r       n/r    65,748       `top t2 <2026-12-21-top-final-and-signoff.rst>`_
 2026-12-21 ilkn_switch global route   -143.6   -687      -25.9 6,953     n/r    65,814       `top t2 <2026-12-21-top-final-and-signoff.rst>`_
 2026-12-21 ilkn_switch final          -166.7   -11,940   -30.9 n/r       50,825 65,814       `top t2 <2026-12-21-top-final-and-signoff.rst>`_
+2026-12-21 ilkn_switch sign-off       -157.5   -11,850   -40.2 n/r       n/r    n/r          `top t2 <2026-12-21-top-final-and-signoff.rst>`_
 ========== =========== ============== ======== ========= ===== ========= ====== ============ ==========================
 
 n/r: not reached at that stage (hold is judged after the clock tree, DRC
-after detailed routing). Hold is the worst of SS and FF. The top's area
+after detailed routing; the top's sign-off runs were stopped at the machine's
+memory before DRC and before any area figure). Hold is the worst of SS and FF. The top's area
 counts the four partitions and the eight tables as placed blocks. The rows of
 2026-12-20 up to the first global route of the top rest on netlists that had
 lost every inverter in synthesis (run record ``synthesis``), and are kept as

@@ -17,8 +17,9 @@ calendar tables in the band.
 ## Targets and results
 
 The design is not signed off. The RTL is frozen at commit `877c63a` (see [doc/plan.rst](doc/plan.rst),
-section RTL freeze). Bench figures come from `signoff run --only bench` on the RTL. Layout figures come
-from the runs named, with eight threads: the partition's second pass (run record
+section RTL freeze, which lists the one later change, to simulation-only assertions). Bench figures
+come from `signoff run --only bench` on the RTL. Layout figures come from the runs named, with eight
+threads: the partition's second pass (run record
 [2026-12-21-partition-clock-and-repair](runs/2026-12-21-partition-clock-and-repair.rst)) and the top
 built on the first pass's partition views (run record
 [2026-12-21-top-final-and-signoff](runs/2026-12-21-top-final-and-signoff.rst)). Both levels have a
@@ -36,7 +37,7 @@ slack rests on the macro's typical-only Liberty derated by 10%, so it is an esti
 | Partition router markers and DRC | 0 | 29,893 router markers and 6,455 traced shorts; 1,218 deck markers | `signoff run signoff/ilkn_port.toml` |
 | Partition static IR drop | 0.5% | 1.14% (VSS), counting the macros' own power plus 2.5 mW each | `signoff run signoff/ilkn_port.toml` |
 | Partition clock skew, all registers and port registers | 100 ps; 35 ps (sign-off's bar 44.4 ps) | 67.8 ps; 39.8 ps at SS | `signoff run signoff/ilkn_port.toml` |
-| Top sign-off | SIGNOFF PASS | no verdict: the sign-off process outgrows the machine's memory while it judges routing (pending row with `tool:`); of the checks it finished, grid, macros, electrical and slack fail and ir could not run | `signoff run signoff/ilkn_switch.toml` |
+| Top sign-off | SIGNOFF PASS | no verdict: the sign-off process outgrows the machine's memory while it traces the routed wires, so routing, drc and lvs stand as `tool:` rows in `signoff/pending`; of the other checks, grid, macros, electrical and slack fail and ir could not run | `signoff run signoff/ilkn_switch.toml` |
 | Top setup and hold, final database | met at SS and FF | setup -157.5 ps SS (`pN_tx_ready`), hold -40.2 ps FF | `signoff run signoff/ilkn_switch.toml` |
 | Top router markers after one round | 0 | 50,825 | `make route-top TOP_ROUTE_ROUNDS=0` |
 | Top global-route overflow | 0 | 6,953 | `make route-grt-top` |
@@ -66,9 +67,10 @@ Open, each with its figure in the table above or in `signoff/pending`:
   macros.
 - The top's band overflows (6,953 at global route), and the partitions' `tx_ready` inputs miss setup
   at the top. The top's grid still leaves three tables' supply pins cut off.
-- The top's `signoff run` gives no verdict: it is stopped at the machine's memory while it judges
-  routing on the top's 50,825 router markers. The pending row of `routing` starts with `tool:`, and the
-  flow's marker count stands in; the other checks ran, and their misses stand in `signoff/pending`.
+- The top's `signoff run` gives no verdict: it is stopped at the machine's memory (43 GB) while it
+  traces the routed wires of the top's 50,825 router markers. The pending rows of `routing`, `drc` and
+  `lvs` start with `tool:`, and the flow's marker count stands in; the other checks ran in runs of
+  their own, and their misses stand in `signoff/pending`.
   The top's IR drop at the bump sources was not computed while three tables are cut off from the grid,
   so only the partition's IR map is committed (`runs/pictures/ilkn_port_ir.png`).
 - Partition setup misses by 120.7 ps into the macros' write data on unrepaired routed wires; repair
