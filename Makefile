@@ -37,6 +37,13 @@ define run
 endef
 
 OPENROAD = openroad -no_init -threads $(THREADS) -exit
+
+# A netlist that comes out of synthesis unchanged (an RTL edit that only simulation reads) keeps its
+# old date, and so does its hash, so that the stages after it are not run again
+define keep_unchanged
+	@if [ -f $@.prev ] && cmp -s $@ $@.prev; then touch -r $@.prev $@ $(@D)/1_synth.hash; \
+	  echo "$(1): netlist unchanged, later stages kept"; fi; rm -f $@.prev
+endef
 LIB := flow/lib/kit.tcl flow/lib/pins.tcl flow/lib/scan.tcl
 
 # Partition
@@ -51,9 +58,11 @@ $(PORT)/1_synth.hash: FORCE
 	$(call hash,$(PORT_RTL) flow/lib/synth.tcl flow/lib/abc_delay.script flow/lib/clock_gate_icg.v,ilkn_port)
 
 $(PORT)/1_synth.v: $(PORT)/1_synth.hash
+	@if [ -f $@ ]; then cp -p $@ $@.prev; fi
 	$(call run,synth-port,cache=$$(mktemp -d /tmp/ys.XXXXXX); FLOW_TOP=ilkn_port FLOW_OUT=$(PORT) FLOW_LIB=$(CURDIR)/flow/lib FLOW_BLACKBOX= FLOW_KEEP= \
 	  FLOW_PERIOD_PS=888 FLOW_FILES="$(PORT_RTL)" TMPDIR=$$cache yosys -q -l $(PORT)/1_synth.log -c flow/lib/synth.tcl; status=$$?; rm -rf $$cache; exit $$status,$(PORT)/1_synth.out)
 	@grep -E "^ +[0-9]+ +[0-9.E+]+ +cells$$" $(PORT)/1_synth_stat.txt | awk '{print "synth-port: " $$1 " cells"}'
+	$(call keep_unchanged,synth-port)
 
 $(PORT)/2_floorplan.hash: FORCE
 	$(call hash,$(LIB) flow/ilkn_port/setup.tcl flow/ilkn_port/floorplan.tcl flow/ilkn_port/pdn.tcl,$(THREADS))
@@ -90,10 +99,12 @@ $(TOP)/1_synth.hash: FORCE
 	$(call hash,$(RTL) flow/lib/synth.tcl flow/lib/abc_delay.script flow/lib/clock_gate_icg.v,ilkn_switch $(TOP_KEEP))
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.hash
+	@if [ -f $@ ]; then cp -p $@ $@.prev; fi
 	$(call run,synth-top,cache=$$(mktemp -d /tmp/ys.XXXXXX); FLOW_TOP=ilkn_switch FLOW_OUT=$(TOP) FLOW_LIB=$(CURDIR)/flow/lib FLOW_BLACKBOX=ilkn_port \
 	  FLOW_KEEP="$(TOP_KEEP)" \
 	  FLOW_PERIOD_PS=888 FLOW_FILES="$(RTL)" TMPDIR=$$cache yosys -q -l $(TOP)/1_synth.log -c flow/lib/synth.tcl; status=$$?; rm -rf $$cache; exit $$status,$(TOP)/1_synth.out)
 	@grep -E "^ +[0-9]+ +[0-9.E+]+ +cells$$" $(TOP)/1_synth_stat.txt | awk '{print "synth-top: " $$1 " cells"}'
+	$(call keep_unchanged,synth-top)
 
 $(TOP)/2_floorplan.hash: FORCE
 	$(call hash,$(LIB) flow/ilkn_switch/setup.tcl flow/ilkn_switch/floorplan.tcl flow/ilkn_switch/pdn.tcl,$(THREADS))

@@ -53,10 +53,13 @@ read_mode_sdc_after_tree $level func
 extract_for_corners $build/5_3_eco_before.spef {slow fast}
 report_corners $build/5_3_eco_before.rpt {slow fast}
 
-# Repair hold first, then setup, keeping every existing buffer so that no routed net merges
+# Repair slew and load on the extracted wires first (the routed write-data nets into the macros ran
+# past the slew limit that the placement estimate had met), then hold, then setup, keeping every
+# existing buffer so that no routed net merges
 set snapshot [placement_snapshot]
 global_route -start_incremental
 allow_slvt 0
+repair_design
 repair_timing -hold -hold_margin 5 -setup_margin 0 -skip_buffer_removal -max_buffer_percent 5
 allow_slvt 1
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -repair_tns 100

@@ -57,9 +57,6 @@ set layer_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 # (GRT-0273) and started ten more, past 40 minutes in all.
 set congestion_iterations 3
 
-# Detailed route
-set route_iterations 20
-
 # Package bumps of each rail, modelled as square pads with source points along the M9 straps under them
 set bump_pitch 50.0
 set bump_pad 20.0

@@ -29,10 +29,17 @@ layout = pya.Layout()
 layout.read(os.path.join(build, "6_final.def"), options)
 print(f"gds: read {build}/6_final.def")
 
-# Empty every cell but the top and the vias, so that the GDS of the cells and partitions fills them
+# Empty every cell but the top and the vias, so that the GDS of the cells and partitions fills them.
+# The top's vias take the top's name first: the partition's GDS holds vias of the same names drawn
+# differently (VIA45_1_2_58_58 has an M4 pad of 0.12 x 0.096 um here and 0.104 x 0.024 um there), and
+# the merge below would otherwise redraw the top's vias as the partition's.
 top_index = layout.cell(top).cell_index()
 for cell in layout.each_cell():
-    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+    if cell.cell_index() == top_index:
+        continue
+    if cell.name.startswith("VIA_"):
+        cell.name = f"{top}_{cell.name}"
+    else:
         cell.clear()
 
 # Merge the cell libraries and the partition. Without the partition's GDS the layout is still written,
