@@ -16,10 +16,9 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
 
-# Route signals on M2 to M6 and clocks on M4 to M6. The horizontal layers carry most of the demand
-# across the wide block, so M4 and M6 keep only 5% in reserve, while M2 keeps a quarter for pin access.
+# Route signals on M2 to M6 and clocks on M4 to M6, with the capacity reserves of setup.tcl
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-foreach {layer adjustment} {M2 0.25 M3 0.1 M4 0.05 M5 0.1 M6 0.05} {
+foreach {layer adjustment} $grt_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 12 -congestion_report_file $build/5_1_grt_congestion.rpt -allow_congestion -verbose

@@ -27,3 +27,8 @@ set place_density 0.68
 # Routing
 set min_layer M2
 set max_layer M6
+
+# Global-route capacity held back on each layer. The horizontal layers carry most of the demand
+# across the wide block, so M4 and M6 keep only 5% in reserve, while M2 keeps a quarter for pin
+# access. Global placement reads the same figures for its routability mode.
+set grt_adjustments {M2 0.25 M3 0.1 M4 0.05 M5 0.1 M6 0.05}
