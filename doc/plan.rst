@@ -541,6 +541,7 @@ Top        M1, M2   0.018        0.54         Rails of the band's cells
 Top        M5       0.12         2.16         Over the tables' M4 stripes
 Top        M6       0.288        5.4          Across the tables, from M5 to M7
 Top        M7       0.544        10.8         Straps onto the partitions' M6
+Top        M7       0.544        4.32         Over each table, from M6 to M8
 Top        M8, M9   1.6          10.0         Mesh under the bumps
 ========== ======== ============ ============ =================================
 

@@ -18,11 +18,9 @@ calendar tables in the band.
 
 The design is not signed off. The RTL is frozen at commit `877c63a` (see [doc/plan.rst](doc/plan.rst),
 section RTL freeze, which lists the one later change, to simulation-only assertions). Bench figures
-come from `signoff run --only bench` on the RTL. Layout figures come from the runs named, with eight
-threads: the partition's second pass (run record
-[2026-12-21-partition-clock-and-repair](runs/2026-12-21-partition-clock-and-repair.rst)) and the top
-built on the first pass's partition views (run record
-[2026-12-21-top-final-and-signoff](runs/2026-12-21-top-final-and-signoff.rst)). Both levels have a
+come from `signoff run --only bench` on the RTL. Layout figures come from partition p4 and top t3,
+both rebuilt from their floorplans at eight threads (run record
+[2026-12-21-partition-p4-top-t3](runs/2026-12-21-partition-p4-top-t3.rst)). Both levels have a
 routed database and GDS after one round of detailed routing, and neither routes clean yet. Slow-corner
 slack rests on the macro's typical-only Liberty derated by 10%, so it is an estimate.
 
@@ -32,21 +30,22 @@ slack rests on the macro's typical-only Liberty derated by 10%, so it is an esti
 | First word out after it arrives, uncontended | at most 16 cycles | 12 cycles | bench `test=latency` |
 | Output rate with `tx_ready` high two cycles in three | at least 60% of cycles | 66.67% | bench `test=rate` |
 | Coverage of lines and branches | at least 90% at each level | 99.4% and 99.4% partition, 99.0% and 98.6% top | `signoff run --only coverage` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; routing, drc, lvs, slack, electrical, ir and record open; clocks failed only on its pending row, since removed | `signoff run signoff/ilkn_port.toml` |
-| Partition setup and hold, final database | met at SS and FF | setup -120.7 ps SS; hold met (+0.8 ps) | `signoff run signoff/ilkn_port.toml` |
-| Partition router markers and DRC | 0 | 29,893 router markers and 6,455 traced shorts; 1,218 deck markers | `signoff run signoff/ilkn_port.toml` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass; failed clocks (port-register skew, now listed in `signoff/pending`) and record (whose row that run wrote with `--record`); open routing, drc, lvs, slack, electrical and ir | `signoff run signoff/ilkn_port.toml --record` |
+| Partition setup and hold, final database | met at SS and FF | setup -86.7 ps SS; hold -9.2 ps FF | `signoff run signoff/ilkn_port.toml` |
+| Partition router markers and DRC | 0 | 27,147 router markers and 5,710 traced shorts; 873 deck markers; 1,381 LVS shorts | `signoff run signoff/ilkn_port.toml` |
 | Partition static IR drop | 0.5% | 1.14% (VSS), counting the macros' own power plus 2.5 mW each | `signoff run signoff/ilkn_port.toml` |
-| Partition clock skew, all registers and port registers | 100 ps; 35 ps (sign-off's bar 44.4 ps) | 67.8 ps; 39.8 ps at SS | `signoff run signoff/ilkn_port.toml` |
-| Top sign-off | SIGNOFF PASS | no verdict: the sign-off process outgrows the machine's memory while it traces the routed wires, so routing, drc and lvs stand as `tool:` rows in `signoff/pending`; of the other checks, grid, macros, electrical and slack fail and ir could not run | `signoff run signoff/ilkn_switch.toml` |
-| Top setup and hold, final database | met at SS and FF | setup -157.5 ps SS (`pN_tx_ready`), hold -40.2 ps FF | `signoff run signoff/ilkn_switch.toml` |
-| Top router markers after one round | 0 | 50,825 | `make route-top TOP_ROUTE_ROUNDS=0` |
-| Top global-route overflow | 0 | 6,953 | `make route-grt-top` |
-| Top clock: root to partition pin, band insertion, band skew | 300 ps, 600 ps, 100 ps | 271.8 ps, 542.1 ps, 20.8 ps (SS, flow's timer after the tree) | `make cts-top` |
-| Flat timing of the assembled block | met at SS and FF | setup -120.7 ps SS (inside the partition), hold -19.1 ps FF (top pins into the partitions) | `make own-checks` |
-| Flat clock insertion and skew; port registers | 600 ps and 100 ps; 35 ps | insertion 617.6 ps SS; skew 198.5 ps with the early macros, 88.8 ps over the registers alone; port registers 50.2 ps SS | `make own-checks` |
-| SLVT share of cells | at most 35% | 0.42% of the assembled block (0.94% band, 0.29% partition) | `make own-checks` |
+| Partition clock skew, all registers and port registers | 100 ps; 35 ps (sign-off's bar 44.4 ps) | 94.3 ps; 56.3 ps at SS | `signoff run signoff/ilkn_port.toml` |
+| Top sign-off | SIGNOFF PASS | no whole run: the sign-off process outgrows the machine's memory (stopped at 32 and 44 GB caps). Run in groups: routing open, lvs stopped at 12, 30 and 40 GB (`tool:` row), drc open (43,041 markers on a fifth of the die, 35,832 of them V6 spacing in the grid's via stacks); of the rest, 23 pass, levels fails on the partition's run, ir, slack and electrical are open | `signoff run signoff/ilkn_switch.toml --only ...` |
+| Top setup and hold, final database | met at SS and FF | setup -51.7 ps SS (band's table BIST), hold -13.4 ps FF (`pN_tx_ready`) | `signoff run signoff/ilkn_switch.toml --only ...` |
+| Top router markers after one round | 0 | 42,989 router markers and 6,942 traced shorts (flow's count 50,583) | `signoff run signoff/ilkn_switch.toml --only routing` |
+| Top global-route overflow | 0 | 7,222 | `make route-grt-top` |
+| Top clock: root to partition pin, band insertion, band skew | 300 ps, 600 ps, 100 ps | 269.0 ps, 518.3 ps, 16.6 ps (SS, flow's timer after the tree) | `make cts-top` |
+| Top static IR drop | 1.9% | 9.06% (VDD), at one point in the middle of each partition, where the run draws the partition's whole current | `signoff run signoff/ilkn_switch.toml --only ...` |
+| Flat timing of the assembled block | met at SS and FF | setup -166.4 ps SS (a scan input into a partition's first scan flop, which func holds in capture), -86.7 ps inside the partitions; hold -13.6 ps FF | `make own-checks` |
+| Flat clock insertion and skew; port registers | 600 ps and 100 ps; 35 ps | insertion 610.5 ps SS; skew 197.1 ps with the early macros, 112.0 ps over the registers alone; port registers 66.8 ps SS | `make own-checks` |
+| SLVT share of cells | at most 35% | 0.34% of the assembled block (0.75% band, 0.24% partition) | `make own-checks` |
 | Scan shift through every chain | all chains shift | 20 chains, 39,410 flops shift on the top's final netlist | `make scan-sim-top` |
-| Partition instances | about 24,000 (ceiling 48,000) | 47,676 placed and routed | `make final-port` |
+| Partition instances | about 24,000 (ceiling 48,000) | 47,900 placed and routed | `make final-port` |
 | Top cells | about 17,000 (ceiling 34,000) | 36,901 synthesized, within the size check's 51,000 | `make synth-top` |
 | Partition starting utilization | 54% | 53.7% | `make floorplan-figures` |
 | Top outline | 2:1 | 421.536 x 210.66 um (2.001) | `make floorplan-top` |
@@ -57,24 +56,33 @@ slack rests on the macro's typical-only Liberty derated by 10%, so it is an esti
 
 Closed: the RTL of both levels, frozen, with twelve bench runs, coverage and mutant checks at both
 levels in CI; the four-state simulation; the flow to GDS at both levels as make stages; `signoff run`
-in full at the partition; the scan shift simulation, flat timing, flat clock, SLVT and floorplan checks,
-each seen to fail on its negative case and run on the final databases.
+in full at the partition; the top's grid and macro supply checks; the scan shift simulation, flat
+timing, flat clock, SLVT and floorplan checks, each seen to fail on its negative case and run on the
+final databases of partition p4 and top t3.
 
 Open, each with its figure in the table above or in `signoff/pending`:
-- Neither level routes clean. The partition leaves 30,424 router markers after the first round; a
-  second round brought them to about 21,500 at 80% of its area in 33 minutes before it was stopped,
-  so that the sign-off runs had the cores. Its overflow at global route is 288, with the horizontal layers short across the row of
-  macros.
-- The top's band overflows (6,953 at global route), and the partitions' `tx_ready` inputs miss setup
-  at the top. The top's grid still leaves three tables' supply pins cut off.
-- The top's `signoff run` gives no verdict: it is stopped at the machine's memory (43 GB) while it
-  traces the routed wires of the top's 50,825 router markers. The pending rows of `routing`, `drc` and
-  `lvs` start with `tool:`, and the flow's marker count stands in; the other checks ran in runs of
-  their own, and their misses stand in `signoff/pending`.
-  The top's IR drop at the bump sources was not computed while three tables are cut off from the grid,
-  so only the partition's IR map is committed (`runs/pictures/ilkn_port_ir.png`).
-- Partition setup misses by 120.7 ps into the macros' write data on unrepaired routed wires; repair
-  on the routed database waits for a clean route.
+- Neither level routes clean. The partition leaves 32,034 router markers after the first round,
+  most of them along its south edge, where the 790 inner-edge pins stand two M5 tracks apart, and
+  near the centre line of the north edge. A trial with the pins four tracks apart cut the first
+  round's markers by a tenth and the global-route overflow from 168 to 54; it changes both levels
+  and was not kept. The top's band overflows (7,222 at global route).
+- No whole `signoff run` of the top finishes: the sign-off process grows past the machine's memory
+  (it was stopped at caps of 32 and 44 GB). Its checks were run in groups, each with its own output
+  folder: `routing` alone (9.5 GB) gives 42,989 router markers and 6,942 traced shorts; `lvs` alone
+  was stopped at 12, 30 and 40 GB, so its pending row starts with `tool:` and the routing check's shorts and the
+  partition's own lvs stand in; `drc` alone gives 43,041 markers on the 190 of 946 windows that the
+  deck ran, 35,832 of them V6 spacing faults in the top grid's via stacks from the M2 rails to the M7
+  straps, whose connection has no cut pitch yet.
+- Setup misses by 86.7 ps in the partition (an unrepaired routed net with 88 loads) and 51.7 ps in
+  the top's band; hold misses by 9.2 ps in the partition and 13.4 ps on `pN_tx_ready` at the top.
+  Repair on the routed databases waits for a clean route.
+- The partition's port-register skew is 56.3 ps against sign-off's 44.4 ps, and flat clock skew and
+  insertion miss at the assembled block.
+- The top's static drop reads 9.06% at one point in the middle of each partition, where the run
+  draws the partition's whole current; the band and the tables lie in the map's lowest colours
+  (`runs/pictures/ilkn_switch_ir.png`).
+- Flat timing's worst setup path runs from a top scan input into a partition's first scan flop in
+  the functional mode, where `scan_en` is held low; it has no exception, and none is written yet.
 - The clock trunk runs along the south margin and north over the southern partitions instead of up
   the channel and along the band, for the reason given in the plan's Clock section.
 
@@ -92,6 +100,10 @@ simulation (`make xcheck`). It takes about 15 minutes on 15 cores.
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` at each level and
 then the own checks (`scan-sim-port`, `scan-sim-top`, `xcheck`, `own-checks`). It takes hours, and
 the detailed route's default of 40 rounds at the partition and 20 at the top may take longer still.
+On a machine of 47 GB the top's whole `signoff run` is stopped at the memory limit; its checks then
+run in groups with `--only` and their own `--out` (run record
+[2026-12-21-partition-p4-top-t3](runs/2026-12-21-partition-p4-top-t3.rst)), and its `lvs` does not
+finish alone either.
 
 Stage targets: `make synth-port floorplan-port place-port cts-port grt-port route-port final-port
 gds-port views-port` for the partition, and `make synth-top floorplan-top place-top cts-top
