@@ -52,8 +52,11 @@ ir_drop_pct = 1.9
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# The kit's typical macro view already draws about 4.4 mW a table with its read clock at the
+# core rate and its write clock at the fabric rate, more than the 2.5 mW a macro that the
+# specification counts, so nothing is added to it
 [power]
-macro_mw.fakeregfile_128x64 = 2.5
+macro_mw.fakeregfile_128x64 = 0.0
 
 # Lowest output's busy share under uniform 256-byte bursts at full input rate
 [[goal]]
@@ -64,3 +67,8 @@ min = 90
 [[goal]]
 figure = "bench_uncontended_latency_cycles"
 max = 16
+
+# Outline at RTL freeze: the partitions at 54% starting utilization in a 2:1 die
+[[goal]]
+figure = "die_area_um2"
+max = 88801

@@ -47,7 +47,7 @@ $(PORT)/5_2_route.odb: $(PORT)/5_2_route.hash $(PORT)/5_1_grt.odb
 	$(call run,route-port,FLOW_BUILD=$(PORT) FLOW_ROUTE_ROUNDS=$(PORT_ROUTE_ROUNDS) $(OPENROAD) flow/ilkn_port/route.tcl,$(PORT)/5_2_route.log)
 	@sed 's/^/route-port: /' $(PORT)/5_2_route.rpt
 
-# Timing repair on the routed database, run by hand when the last misses need it
+# Timing repair on the routed database
 $(PORT)/5_3_eco.hash: FORCE
 	$(call hash,$(PORT_BACKEND) flow/ilkn_port/eco.tcl $(PORT_SDC),$(THREADS))
 
@@ -57,8 +57,8 @@ $(PORT)/5_3_eco.odb: $(PORT)/5_3_eco.hash $(PORT)/5_2_route.odb
 
 eco-port: $(PORT)/5_3_eco.odb
 
-# Fill, extraction and the final report, from the ECO database once there is one
-PORT_ROUTED := $(if $(wildcard $(PORT)/5_3_eco.odb),$(PORT)/5_3_eco.odb,$(PORT)/5_2_route.odb)
+# Fill, extraction and the final report, from the ECO database
+PORT_ROUTED := $(PORT)/5_3_eco.odb
 
 $(PORT)/6_final.hash: FORCE
 	$(call hash,$(PORT_BACKEND) flow/ilkn_port/final.tcl $(PORT_SDC),$(THREADS))

@@ -85,6 +85,7 @@ set middle [expr {[llength $inner] / 2}]
 set inner [linsert $inner $middle clk_core]
 set span [expr {([llength $inner] - 1) * $track}]
 spread_pins $inner south M5 [expr {($width - $span) / 2}] [expr {($width + $span) / 2}]
+puts [format "floorplan: inner pins %.3f to %.3f um" [expr {($width - $span) / 2}] [expr {($width + $span) / 2}]]
 
 # Stop on a port that no group has placed
 foreach bterm [$block getBTerms] {

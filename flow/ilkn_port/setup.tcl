@@ -11,7 +11,9 @@ set utilization 0.54
 set core_margin 1.08
 set macro_halo 1.08
 set pin_channel 4.32
-set pin_pitch_tracks 2
+# Inner-edge pins four M5 tracks apart. At two tracks the 790 pins and their port registers packed
+# the south strip to 73 to 83% of its rows, and detailed routing left most of its markers there.
+set pin_pitch_tracks 4
 
 # Keep the top's die at 2:1. The top adds two margins and a channel across, and two margins and the
 # band up, so 2w + 2m + c = 2(2h + b + 2m) gives w = 2h + b + m - c/2 (59 um for the plan's figures).

@@ -52,7 +52,7 @@ set hold_margin 5
 set eco_hold_margin 2
 
 # Global route
-set layer_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set layer_adjustment $grt_adjustments
 # Three overflow rounds only. After ten rounds on the band the router dropped the trunk's rule
 # (GRT-0273) and started ten more, past 40 minutes in all.
 set congestion_iterations 3

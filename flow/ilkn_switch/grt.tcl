@@ -9,7 +9,9 @@ set_kit_rc
 
 # Route signals on M2 to M7 and clocks on M4 to M7, leaving M8 and M9 to the power mesh
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+foreach {layer adjustment} $grt_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Stop overflow repair after three rounds. The map is what this stage is for, and ten rounds on the
 # band ran past 25 minutes without clearing it.

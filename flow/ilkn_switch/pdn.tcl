@@ -14,7 +14,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# Space the via stacks' cuts from the rails up to the M7 straps, since pdngen packs the V6 cuts 34 nm
+# apart and the deck's V6 spacing rule wants 45
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 
 # Space the M8 to M9 cuts, which pdngen otherwise packs closer than the kit's GDS rules allow

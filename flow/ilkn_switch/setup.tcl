@@ -24,3 +24,8 @@ set place_density 0.45
 # Routing: signals up to M7, and M8 and M9 for the power mesh
 set min_layer M2
 set max_layer M7
+
+# Global-route capacity held back on each layer. The band's wires run east and west on M4 and M6,
+# which keep 5% in reserve, while M2 keeps a quarter for the cells' pin access. Global placement
+# reads the same figures for its routability mode.
+set grt_adjustments {M2 0.25 M3 0.1 M4 0.05 M5 0.1 M6 0.05 M7 0.1}
