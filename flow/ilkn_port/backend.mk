@@ -11,7 +11,8 @@ views-port: $(VIEWS)/ilkn_port.lef $(VIEWS)/ilkn_port_slow.lib $(VIEWS)/ilkn_por
 	$(VIEWS)/ilkn_port.v
 
 PORT_BACKEND := flow/lib/kit.tcl flow/lib/backend.tcl flow/ilkn_port/setup.tcl
-PORT_SDC := $(wildcard constraints/ilkn_port/*.sdc constraints/common/*.sdc)
+PORT_SDC := $(addprefix constraints/ilkn_port/,abstract.sdc budgets.sdc drivers.sdc func.sdc scan_shift.sdc) \
+	constraints/common/margins.sdc
 
 # Clock tree, with the macros hung on it ahead of the registers
 $(PORT)/4_1_cts.hash: FORCE

@@ -11,7 +11,8 @@ final-top: $(TOP)/6_final.odb $(TOP)/6_final.gds
 bumps-top: $(TOP)/bumps.toml
 
 TOP_BACKEND := flow/lib/kit.tcl flow/lib/backend.tcl flow/ilkn_switch/setup.tcl flow/ilkn_switch/backend.tcl
-TOP_SDC := $(wildcard constraints/ilkn_switch/*.sdc constraints/common/*.sdc)
+TOP_SDC := $(addprefix constraints/ilkn_switch/,budgets.sdc crossings.sdc drivers.sdc func.sdc scan_shift.sdc) \
+	constraints/common/margins.sdc
 PORT_GDS ?= $(PORT)/6_final.gds
 
 # Global route of the placement, to judge the band's congestion
