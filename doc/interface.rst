@@ -162,6 +162,15 @@ wait their turn. With only one such queue, its burst leaves before the 19th
 burst of another input that starts on its output after the edge that accepted
 the waiting burst's start word.
 
+An input with several such queues serves them one burst at a time, so a queue
+can also wait for up to three other queues of its input, and its output keeps
+serving other inputs meanwhile. While every output holds ``tx_ready`` high and
+every burst arrives without gaps, each of those turns ends within 14 cycles (a
+burst in progress of up to 8 words and the arbiter's pipeline), and the waiting
+burst leaves before the 61st burst of another input on its output (18 plus 14
+for each of three other queues). A turn that waits for a stalled output lasts
+as long as the stall, so no bound in bursts holds while outputs stall.
+
 Flow control
 ------------
 

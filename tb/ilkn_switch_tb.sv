@@ -12,6 +12,8 @@ module ilkn_switch_tb;
   localparam int RESET_REACH = 3;
   localparam int MAX_ERRORS = 10;
   localparam int STARVE_BOUND = 18;
+  localparam int STARVE_SEVERAL_BOUND = 60;
+  localparam int BACK_TO_BACK_PCT = 95;
   localparam int XOFF_BOUND = QUEUE_SETTLE;
 
   typedef enum int {TX_ALWAYS, TX_STOP, TX_THIRDS, TX_RANDOM} tx_mode_e;
@@ -208,11 +210,10 @@ module ilkn_switch_tb;
   longint measure_cycles;
   longint busy [PORTS];
 
-  bit starve_armed;
-  bit starve_done;
   int starve_source;
-  int starve_output;
-  int starve_others;
+  bit starve_armed [PORTS];
+  bit starve_done [PORTS];
+  int starve_others [PORTS];
 
   // Failure reporting
 
@@ -404,11 +405,12 @@ module ilkn_switch_tb;
         model.rx_word(p, word, cycle);
         rx_words[p]++;
         rx_last_accept[p] = cycle;
-        if (starve_source == p && word.start)
-          begin
-            starve_armed = 1;
-            starve_others = 0;
-          end
+        if (starve_source == p && word.start && word.channel < CHANNELS) begin
+          int target;
+          target = model.remap[p][word.channel][9:8];
+          starve_armed[target] = 1;
+          starve_others[target] = 0;
+        end
       end else if (rx_ready[p] === 1'b1) begin
         model.rx_quiet_cycle(p);
       end else if (rx_valid[p]) begin
@@ -437,12 +439,12 @@ module ilkn_switch_tb;
           message = model.tx_word(p, word, cycle);
           if (message != "")
             fail($sformatf("output %0d: %s", p, message));
-          if (word.start && starve_output == p && starve_armed) begin
+          if (word.start && starve_armed[p]) begin
             if (model.last_source[p] == starve_source) begin
-              starve_armed = 0;
-              starve_done = 1;
+              starve_armed[p] = 0;
+              starve_done[p] = 1;
             end else begin
-              starve_others++;
+              starve_others[p]++;
             end
           end
         end
@@ -1069,6 +1071,13 @@ module ilkn_switch_tb;
     check_counters();
   endtask
 
+  function automatic bit counters_saturated(int count);
+    for (int p = 0; p < PORTS; p++)
+      if (model.rx_bursts[p] < count || model.tx_bursts[p] < count)
+        return 0;
+    return 1;
+  endfunction
+
   task automatic run_short();
     bring_up();
     set_spread_routes(8);
@@ -1091,6 +1100,20 @@ module ilkn_switch_tb;
     sources(4'hF, 4'hF, 1, 3, 10, 1);
     set_tx(4'hF, TX_RANDOM, 80);
     core_cycles(2000);
+    wait_drained();
+    check_counters();
+
+    // Count past 0xFFFF: 1-word bursts at full rate from input p to output p + 1
+    note("1-word bursts at full rate until RX_BURSTS and TX_BURSTS saturate");
+    for (int p = 0; p < PORTS; p++)
+      sources(4'(1 << p), 4'(1 << ((p + 1) % PORTS)), 1, 1);
+    set_tx(4'hF, TX_ALWAYS);
+    for (int step = 1; step <= 4; step++) begin
+      while (!counters_saturated((step < 4) ? COUNTER_MAX / 4 * step : COUNTER_MAX))
+        core_cycles(100);
+      note($sformatf("%0d bursts admitted at input 0", model.rx_bursts[0]));
+    end
+    core_cycles(200);
     wait_drained();
     check_counters();
   endtask
@@ -1880,17 +1903,11 @@ module ilkn_switch_tb;
     check_counters();
   endtask
 
-  task automatic run_bist();
+  // Start a BIST run, poll it to its end and compare STATUS and BIST_RESULT
+  task automatic bist_check(logic [11:0] expected);
     logic [31:0] value;
     int polls;
-    bring_up();
-    set_spread_routes(8);
-    sources(4'hF, 4'hF, 1, 8, 5, 1);
-    set_tx(4'hF, TX_RANDOM, 80);
-    core_cycles(300);
-
-    // Start in mid-traffic and poll
-    note("BIST start in mid-traffic");
+    bit error;
     ahb_write(16'h0008, 1);
     model.tables_unknown();
     read_status(value);
@@ -1907,13 +1924,43 @@ module ilkn_switch_tb;
       polls++;
     end while (value[1] && polls < 400);
     note($sformatf("BIST ended, STATUS 0x%h", value));
-    if (value[4:1] !== 4'b0010)
-      fail($sformatf("STATUS 0x%h after BIST, expected done without failure", value));
-    begin
-      bit error;
-      ahb_raw(0, 16'h000C, 0, 3'd2, value, error);
-      if (error || value !== 0)
-        fail($sformatf("BIST_RESULT 0x%h", value));
+    if (value[4:1] !== {1'b0, expected != 0, 2'b10})
+      fail($sformatf("STATUS 0x%h after BIST, expected 0x%h", value[4:0], {expected != 0, 3'b100}));
+    ahb_raw(0, 16'h000C, 0, 3'd2, value, error);
+    note($sformatf("BIST_RESULT 0x%h", value));
+    if (error || value !== {20'h0, expected})
+      fail($sformatf("BIST_RESULT 0x%h, expected 0x%h", value, expected));
+  endtask
+
+  task automatic run_bist();
+    logic [31:0] expected;
+    real fault_end_ns;
+    bring_up();
+
+    // A faulty macro spoils the data of its own input, so that input stays idle
+    if (!$value$plusargs("bist_expect=%h", expected))
+      expected = 0;
+    if (expected != 0)
+      note($sformatf("BIST_RESULT 0x%h expected from the injected faults", expected[11:0]));
+    set_spread_routes(8);
+    sources(~expected[11:8], 4'hF, 1, 8, 5, 1);
+    set_tx(4'hF, TX_RANDOM, 80);
+    core_cycles(300);
+
+    // Start in mid-traffic and poll
+    note("BIST start in mid-traffic");
+    bist_check(expected[11:0]);
+
+    // Run again once the faults are gone, so that no failure may be left from the first run
+    if ($value$plusargs("mem_fault_end_ns=%f", fault_end_ns)) begin
+      if ($realtime >= fault_end_ns)
+        fail($sformatf("the faults ended at %0.1f ns, before the first BIST run finished", fault_end_ns));
+      while ($realtime < fault_end_ns)
+        core_cycles(1);
+      note("faults gone, BIST again with traffic on every input");
+      sources(4'hF, 4'hF, 1, 8, 5, 1);
+      core_cycles(300);
+      bist_check(12'h000);
     end
 
     // Traffic after the run
@@ -1925,34 +1972,84 @@ module ilkn_switch_tb;
 
   task automatic run_starve();
     real share;
+    int worst;
+    int several_bound;
     bring_up();
+    if (!$value$plusargs("starve_several_bound=%d", several_bound))
+      several_bound = STARVE_SEVERAL_BOUND;
 
     // Inputs 0 and 1 overload output 3, input 2 has one lone word for it
     for (int p = 0; p < 3; p++)
       set_route(p, 0, 1, 3, p);
     sources(4'b0011, 4'b1000, 8, 8);
-    starve_output = 3;
     for (int n = 0; n < 6; n++) begin
       core_cycles(300 + $urandom_range(15));
       measure_on = 1;
-      starve_done = 0;
+      starve_done[3] = 0;
       starve_source = 2;
       add_burst(2, 8'd0, 1, 32);
-      while (!starve_done && cycle < watchdog_cycles - 10)
+      while (!starve_done[3] && cycle < watchdog_cycles - 10)
         core_cycles(1);
       starve_source = -1;
-      note($sformatf("lone burst left after %0d bursts of other inputs", starve_others));
-      if (starve_others > STARVE_BOUND)
-        fail($sformatf("lone burst waited for %0d bursts, bound %0d", starve_others, STARVE_BOUND));
+      note($sformatf("lone burst left after %0d bursts of other inputs", starve_others[3]));
+      if (starve_others[3] > STARVE_BOUND)
+        fail($sformatf("lone burst waited for %0d bursts, bound %0d", starve_others[3], STARVE_BOUND));
     end
     measure_on = 0;
     share = 100.0 * busy[3] / measure_cycles;
     note($sformatf("overloaded output 3 busy %0.2f%% of %0d cycles", share, measure_cycles));
     wait_drained();
+
+    // Three lone words of input 2 wait at once, for outputs 0, 1 and 3, while inputs 0, 1 and 3
+    // send 1- and 2-word bursts to those outputs. First every output takes a word in every cycle,
+    // then tx_ready is high in about half the cycles with long stalls.
+    for (int j = 0; j < PORTS; j++)
+      if (j != 2) begin
+        set_route(2, 1 + j, 1, j, 40 + j);
+        for (int p = 0; p < PORTS; p++)
+          if (p != 2)
+            set_route(p, 8 + j, 1, j, 8 * p + j);
+      end
+    for (int stalled = 0; stalled < 2; stalled++) begin
+      worst = 0;
+      if (stalled)
+        note("three waiting queues on input 2, tx_ready about half the time");
+      else
+        note("three waiting queues on input 2, tx_ready high");
+      sources(4'b1011, 4'b1011, 1, 2);
+      set_tx(4'b1011, stalled ? TX_RANDOM : TX_ALWAYS, 50);
+      for (int n = 0; n < 8; n++) begin
+        core_cycles(200 + $urandom_range(15));
+        starve_source = 2;
+        for (int j = 0; j < PORTS; j++) begin
+          starve_done[j] = (j == 2);
+          if (j != 2)
+            add_burst(2, 8'(1 + j), 1, 32);
+        end
+        while (!(starve_done[0] && starve_done[1] && starve_done[3]) && cycle < watchdog_cycles - 10)
+          core_cycles(1);
+        starve_source = -1;
+        note($sformatf("lone bursts left after %0d, %0d and %0d bursts of other inputs", starve_others[0],
+                       starve_others[1], starve_others[3]));
+        for (int j = 0; j < PORTS; j++)
+          if (j != 2 && starve_others[j] > worst)
+            worst = starve_others[j];
+      end
+      if (stalled) begin
+        $display("FIGURE starve_stalled_bursts %0d", worst);
+      end else begin
+        $display("FIGURE starve_several_bursts %0d", worst);
+        if (worst > several_bound)
+          fail($sformatf("a lone burst waited for %0d bursts, bound %0d", worst, several_bound));
+      end
+      wait_drained();
+    end
   endtask
 
   task automatic run_rate();
     real share;
+    longint busy_before;
+    longint cycles_before;
     bring_up();
     for (int p = 0; p < PORTS; p++)
       set_route(p, 0, 1, 2, 4 * p);
@@ -1966,6 +2063,40 @@ module ilkn_switch_tb;
     $display("FIGURE rate_busy_pct %0.2f", share);
     if (share < 60.0)
       fail($sformatf("output 2 transferred in %0.2f%% of cycles, below 60%%", share));
+    wait_drained();
+
+    // Bursts from every input queue up for output 1, which takes a word in every cycle, so each
+    // burst must follow the one before without an idle cycle
+    note("2 to 4-word bursts from every input to output 1");
+    for (int p = 0; p < PORTS; p++)
+      set_route(p, 1, 1, 1, 4 * p + 1);
+    sources(4'hF, 4'b0010, 2, 4);
+    core_cycles(300);
+    busy_before = busy[1];
+    cycles_before = measure_cycles;
+    measure_on = 1;
+    core_cycles(2000);
+    measure_on = 0;
+    share = 100.0 * (busy[1] - busy_before) / (measure_cycles - cycles_before);
+    $display("FIGURE back_to_back_busy_pct %0.2f", share);
+    if (share < BACK_TO_BACK_PCT)
+      fail($sformatf("output 1 transferred in %0.2f%% of cycles, below %0d%%", share, BACK_TO_BACK_PCT));
+    wait_drained();
+
+    // One input alone at full rate to one output, each burst cut through as it arrives
+    note("8-word bursts from input 0 alone to output 3 at full rate");
+    set_route(0, 3, 1, 3, 3);
+    sources(4'b0001, 4'b1000, 8, 8);
+    core_cycles(300);
+    busy_before = busy[3];
+    cycles_before = measure_cycles;
+    measure_on = 1;
+    core_cycles(2000);
+    measure_on = 0;
+    share = 100.0 * (busy[3] - busy_before) / (measure_cycles - cycles_before);
+    $display("FIGURE single_flow_busy_pct %0.2f", share);
+    if (share < BACK_TO_BACK_PCT)
+      fail($sformatf("output 3 transferred in %0.2f%% of cycles, below %0d%%", share, BACK_TO_BACK_PCT));
     wait_drained();
   endtask
 
@@ -1990,7 +2121,6 @@ module ilkn_switch_tb;
     ahb_hprot = '0;
     ahb_hwdata = '0;
     starve_source = -1;
-    starve_output = -1;
     finished = 0;
     trace = 0;
     outputs_live = 0;
@@ -1998,9 +2128,6 @@ module ilkn_switch_tb;
     counters_quiet = 0;
     measure_on = 0;
     measure_cycles = 0;
-    starve_armed = 0;
-    starve_done = 0;
-    starve_others = 0;
     fabric_reset_cycles = 0;
     for (int p = 0; p < PORTS; p++) begin
       rx_plan[p].delete();
@@ -2030,6 +2157,9 @@ module ilkn_switch_tb;
       cal_held[p] = 0;
       cal_last[p] = '0;
       busy[p] = 0;
+      starve_armed[p] = 0;
+      starve_done[p] = 0;
+      starve_others[p] = 0;
       rx_valid[p] = 1'b0;
       rx_start[p] = 1'b0;
       rx_end[p] = 1'b0;
@@ -2057,6 +2187,8 @@ module ilkn_switch_tb;
 
     if (test_name == "config" || test_name == "bist")
       watchdog_cycles = 100000;
+    if (test_name == "short")
+      watchdog_cycles = 120000;
     case (test_name)
       "workload": run_workload();
       "uniform": run_uniform();
