@@ -17,12 +17,27 @@ proc require_files {check files} {
 
 # Read both levels at one corner, link the top and annotate every copy of the partition
 proc read_flat_design {check corner} {
+    set top_spef $::env(FLAT_TOP_SPEF)
+    set port_spef $::env(FLAT_PORT_SPEF)
+    require_files $check [list $top_spef $port_spef]
+    set partitions [read_flat_netlists $check $corner]
+
+    puts "$check: annotating $top_spef"
+    read_spef $top_spef
+    foreach partition $partitions {
+        set name [get_full_name $partition]
+        puts "$check: annotating $name from $port_spef"
+        read_spef -path $name $port_spef
+    }
+    return $partitions
+}
+
+# Read both netlists at one corner and link the top
+proc read_flat_netlists {check corner} {
     global kit_libdir
     set top_netlist $::env(FLAT_TOP_NETLIST)
     set port_netlist $::env(FLAT_PORT_NETLIST)
-    set top_spef $::env(FLAT_TOP_SPEF)
-    set port_spef $::env(FLAT_PORT_SPEF)
-    require_files $check [list $top_netlist $port_netlist $top_spef $port_spef]
+    require_files $check [list $top_netlist $port_netlist]
 
     puts "$check: reading the $corner Liberty"
     suppress_msg 1212
@@ -37,14 +52,6 @@ proc read_flat_design {check corner} {
     link_design -no_black_boxes ilkn_switch
     set partitions [get_cells -filter "ref_name == ilkn_port" *]
     if {[llength $partitions] != 4} { flat_fail $check "found [llength $partitions] partitions, not 4" }
-
-    puts "$check: annotating $top_spef"
-    read_spef $top_spef
-    foreach partition $partitions {
-        set name [get_full_name $partition]
-        puts "$check: annotating $name from $port_spef"
-        read_spef -path $name $port_spef
-    }
     return $partitions
 }
 
@@ -83,4 +90,67 @@ proc read_flat_sdc {check mode tree_built} {
     puts "$check: reading $sdc with clock_tree_built $tree_built"
     read_sdc $sdc
     if {$tree_built} { set_propagated_clock [all_clocks] }
+}
+
+# Prove that each scan input reaches nothing but the SI pins of scan flops whose SE follows scan_en
+# through buffers and an even number of inverters, and that the mode holds those SE pins low. The
+# trace follows every arc, disabled ones too, so that case analysis hides no path. Returns the number
+# of misses, of which the first ten are printed on MISS lines.
+proc prove_scan_inputs {check} {
+    set misses 0
+    set heads 0
+    foreach port [get_ports {scan_in[*]}] {
+        set name [get_full_name $port]
+        set reached {}
+        foreach pin [get_fanout -from $port -flat -trace_arcs all] {
+            if {[get_property $pin is_port]} {
+                if {[get_full_name $pin] ne $name} {
+                    puts "$check: MISS $name reaches the port [get_full_name $pin]"
+                    incr misses
+                }
+                continue
+            }
+            set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+            if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} continue
+            if {[get_property $pin direction] ne "input"} continue
+            if {[get_property $pin lib_pin_name] eq "SI" && [get_lib_pins -quiet [get_full_name $cell]/SE] ne ""} {
+                lappend reached $pin
+                continue
+            }
+            if {[incr misses] <= 10} { puts "$check: MISS $name reaches [get_full_name $pin] ([get_name $cell])" }
+        }
+        if {![llength $reached]} {
+            puts "$check: MISS $name reaches no scan flop"
+            incr misses
+        }
+
+        # Trace each flop's SE back to scan_en
+        foreach si $reached {
+            set flop [get_full_name [get_cells -of_objects $si]]
+            set se [get_pins $flop/SE]
+            set sources {}
+            foreach pin [get_fanin -to $se -flat -startpoints_only -trace_arcs all] { lappend sources [get_full_name $pin] }
+            set inverters 0
+            set others {}
+            foreach pin [get_fanin -to $se -flat -trace_arcs all] {
+                if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+                set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+                if {[get_property $cell is_inverter]} {
+                    incr inverters
+                } elseif {![get_property $cell is_buffer]} {
+                    lappend others [get_full_name $pin]
+                }
+            }
+            set value [sta::pin_sim_logic_value $se]
+            if {$sources ne "scan_en" || [llength $others] || $inverters % 2 || $value ne "0"} {
+                puts "$check: MISS $name feeds $flop/SI, whose SE comes from {$sources} through {$others} and $inverters inverters, held at $value"
+                incr misses
+                continue
+            }
+            puts "$check: $name feeds $flop/SI, whose SE follows scan_en and is held at 0"
+            incr heads
+        }
+    }
+    puts "$check: [llength [get_ports {scan_in[*]}]] scan inputs, $heads chain heads found, $misses misses"
+    return $misses
 }

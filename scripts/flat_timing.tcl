@@ -14,6 +14,13 @@ if {[catch {
     read_flat_sdc $check $mode $tree_built
     check_annotation $check
 
+    # Prove the scan inputs' exception on these netlists before reading it
+    if {$mode eq "func"} {
+        if {[prove_scan_inputs $check]} { error "the scan inputs reach more than the chain heads" }
+        read_sdc constraints/ilkn_switch/flat_func.sdc
+        puts "$check: read constraints/ilkn_switch/flat_func.sdc"
+    }
+
     puts "$check: timing $mode at $corner"
     set setup_wns [sta::worst_slack -max]
     set setup_tns [sta::total_negative_slack -max]

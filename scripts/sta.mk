@@ -1,6 +1,6 @@
 # Flat timing, clock, Vt and floorplan checks
 
-.PHONY: own-checks flat-timing flat-clocks slvt-share floorplan-figures own-views-placed
+.PHONY: own-checks flat-timing scan-inputs flat-clocks slvt-share floorplan-figures own-views-placed
 
 OWN := $(BUILD)/own
 STA := sta -no_init -exit
@@ -81,8 +81,8 @@ endef
 OWN_JOBS ?= 4
 
 own-checks:
-	@$(MAKE) --no-print-directory -k -j$(OWN_JOBS) flat-timing flat-clocks slvt-share floorplan-figures
-	@echo "own-checks: flat timing, clocks, SLVT share and floorplan figures passed"
+	@$(MAKE) --no-print-directory -k -j$(OWN_JOBS) flat-timing scan-inputs flat-clocks slvt-share floorplan-figures
+	@echo "own-checks: flat timing, scan inputs, clocks, SLVT share and floorplan figures passed"
 
 # Views of the placed levels. They are written on every run, because the databases belong to the
 # levels' own flows and are never rebuilt from here.
@@ -115,6 +115,24 @@ $(OWN)/flat_timing/negative.ok: FORCE $(OWN_VIEWS)
 	$(call own_negative,flat-timing,$(call FLAT_ENV,fast) FLAT_MODE=func FLAT_CORNER=fast FLAT_TREE=$(FLAT_TREE) \
 	  FLAT_SETUP_LIMIT=10000 FLAT_HOLD_LIMIT=10000 FLAT_REPORT=$(basename $@).rpt \
 	  $(STA) scripts/flat_timing.tcl,func at fast with 10 ns of slack required)
+
+# Scan inputs. Flat timing in func drops their paths into the chain heads, and proves this in the
+# same session too; this check runs without parasitics, so that its negative case is quick.
+
+scan-inputs: $(OWN)/scan_inputs/final.ok $(OWN)/scan_inputs/negative.ok
+	@echo "scan-inputs: passed"
+
+$(OWN)/scan_inputs/final.ok: FORCE $(OWN_VIEWS)
+	$(call own_check,scan-inputs,FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PORT_NETLIST=$(FLAT_PORT_NETLIST) \
+	  $(STA) scripts/scan_inputs.tcl)
+
+# The doctored top has the D pin of its first scan flop on scan_in[19]
+$(OWN)/scan_inputs/negative.ok: FORCE $(OWN_VIEWS)
+	@mkdir -p $(@D)
+	@awk '!done && /^ SDFH/ { flop = 1 } flop && !done && /^    \.D\(/ { sub(/\.D\([^)]*\)/, ".D(scan_in[19])"); done = 1 } { print }' \
+	  $(FLAT_TOP_NETLIST) > $(@D)/doctored_ilkn_switch.v
+	$(call own_negative,scan-inputs,FLAT_TOP_NETLIST=$(@D)/doctored_ilkn_switch.v FLAT_PORT_NETLIST=$(FLAT_PORT_NETLIST) \
+	  $(STA) scripts/scan_inputs.tcl,a top netlist with scan_in[19] on a flop's D pin)
 
 # Flat clocks at both corners
 
