@@ -72,14 +72,14 @@ $(PORT)/2_floorplan.odb: $(PORT)/2_floorplan.hash $(PORT)/1_synth.v
 	@grep -E "^(floorplan|scan):" $(PORT)/2_floorplan.log | grep -v " at " | sed 's/^/floorplan-port: /'
 
 $(PORT)/3_1_place_global.hash: FORCE
-	$(call hash,$(LIB) flow/ilkn_port/setup.tcl flow/ilkn_port/place_global.tcl $(wildcard constraints/ilkn_port/*.sdc constraints/common/*.sdc),$(THREADS))
+	$(call hash,$(LIB) flow/ilkn_port/setup.tcl flow/ilkn_port/place_global.tcl $(PORT_SDC),$(THREADS))
 
 $(PORT)/3_1_place_global.odb: $(PORT)/3_1_place_global.hash $(PORT)/2_floorplan.odb
 	$(call run,place-global-port,FLOW_BUILD=$(PORT) $(OPENROAD) flow/ilkn_port/place_global.tcl,$(PORT)/3_1_place_global.log)
 	@grep -E "^scan:" $(PORT)/3_1_place_global.log | sed 's/^/place-global-port: /'
 
 $(PORT)/3_place.hash: FORCE
-	$(call hash,$(LIB) flow/ilkn_port/setup.tcl flow/ilkn_port/place.tcl $(wildcard constraints/ilkn_port/*.sdc constraints/common/*.sdc),$(THREADS))
+	$(call hash,$(LIB) flow/ilkn_port/setup.tcl flow/ilkn_port/place.tcl $(PORT_SDC),$(THREADS))
 
 $(PORT)/3_place.odb: $(PORT)/3_place.hash $(PORT)/3_1_place_global.odb
 	$(call run,place-port,FLOW_BUILD=$(PORT) $(OPENROAD) flow/ilkn_port/place.tcl,$(PORT)/3_place.log)
@@ -114,7 +114,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.hash $(TOP)/1_synth.v $(VIEWS)/ilkn_p
 	@grep -E "^(floorplan|scan):" $(TOP)/2_floorplan.log | grep -v " at " | sed 's/^/floorplan-top: /'
 
 $(TOP)/3_place.hash: FORCE
-	$(call hash,$(LIB) flow/ilkn_switch/setup.tcl flow/ilkn_switch/place.tcl $(wildcard constraints/ilkn_switch/*.sdc constraints/common/*.sdc),$(THREADS))
+	$(call hash,$(LIB) flow/ilkn_switch/setup.tcl flow/ilkn_switch/place.tcl $(TOP_SDC),$(THREADS))
 
 $(TOP)/3_place.odb: $(TOP)/3_place.hash $(TOP)/2_floorplan.odb
 	$(call run,place-top,FLOW_BUILD=$(TOP) FLOW_PORT=$(PORT) $(OPENROAD) flow/ilkn_switch/place.tcl,$(TOP)/3_place.log)
@@ -125,6 +125,9 @@ $(TOP)/3_place.odb: $(TOP)/3_place.hash $(TOP)/2_floorplan.odb
 include flow/ilkn_port/backend.mk
 include flow/ilkn_switch/backend.mk
 include scripts/checks.mk
+include scripts/ir.mk
+include flow/handoff.mk
+include tb/bench.mk
 
 # Checks and pictures
 
@@ -203,7 +206,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-port || status=1; \
 	$(MAKE) --no-print-directory final-top || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	for check in scan-sim-port scan-sim-top xcheck own-checks; do \
+	for check in scan-sim-port scan-sim-top xcheck own-checks ir-partition-pins handoff; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	echo "signoff: finished, status $$status"; exit $$status
@@ -211,8 +214,12 @@ signoff:
 signoff-port:
 	signoff run signoff/ilkn_port.toml -j $(SIGNOFF_JOBS)
 
+# The top's checks run one at a time: with routing, drc and lvs side by side the run outgrew the
+# machine's 47 GB
+SIGNOFF_TOP_JOBS ?= 1
+
 signoff-top:
-	signoff run signoff/ilkn_switch.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/ilkn_switch.toml -j $(SIGNOFF_TOP_JOBS)
 
 clean-flow:
 	rm -rf $(PORT) $(TOP) $(BUILD)/pictures
