@@ -89,3 +89,68 @@ proc hang_gate_clocks {gate_iterms tap_reach corner {clock_port clk_core}} {
         if {$worst < 8.0} break
     }
 }
+
+# Move the input of each leaf buffer whose port registers arrive more than excess ps after the
+# registers' mean to an earlier net of the tree within tap_reach um, so that its latest port register
+# lands on the mean plus half the excess. Only nets that arrive before the leaf's own input are taken,
+# which keeps the leaf out of its own subtree.
+proc hang_late_port_leaves {port_pins excess tap_reach corner {clock_port clk_core}} {
+    set target [mean_of [pin_arrivals [register_clock_pins] $corner $clock_port]]
+    set block [ord::get_db_block]
+
+    # Latest port register behind each leaf buffer
+    set latest {}
+    foreach pin $port_pins {
+        set arrival [pin_arrivals [list $pin] $corner $clock_port]
+        if {![llength $arrival]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set name [$driver getName]
+        if {![dict exists $latest $name] || [dict get $latest $name] < [lindex $arrival 0]} {
+            dict set latest $name [lindex $arrival 0]
+        }
+    }
+
+    # Arrival and place of every net of the tree, at the input pins that it feeds
+    set taps {}
+    foreach iterm [free_clock_taps $clock_port] {
+        set net [$iterm getNet]
+        if {[dict exists $taps [$net getName]]} continue
+        set arrival [pin_arrivals [list [sta::find_pin [$iterm getName]]] $corner $clock_port]
+        if {![llength $arrival]} continue
+        dict set taps [$net getName] [list $net [lindex $arrival 0] {*}[iterm_centre $iterm]]
+    }
+
+    set reach [ord::microns_to_dbu $tap_reach]
+    set moved 0
+    dict for {name arrival} $latest {
+        if {$arrival <= $target + $excess} continue
+        set leaf [$block findInst $name]
+        set input ""
+        foreach iterm [$leaf getITerms] { if {[$iterm isInputSignal]} { set input $iterm } }
+        set now [lindex [pin_arrivals [list [sta::find_pin [$input getName]]] $corner $clock_port] 0]
+        set want [expr {$now - ($arrival - $target - $excess / 2.0)}]
+        lassign [iterm_centre $input] x y
+        set best ""
+        dict for {net_name tap} $taps {
+            lassign $tap net tap_arrival tap_x tap_y
+            if {$tap_arrival >= $now - 2.0} continue
+            set manhattan [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+            if {$manhattan > $reach} continue
+            set score [expr {abs($tap_arrival - $want) + 0.3 * [ord::dbu_to_microns $manhattan]}]
+            if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $net $tap_arrival] }
+        }
+        if {$best eq ""} continue
+        $input disconnect
+        $input connect [lindex $best 1]
+        incr moved
+        puts [format "clock: leaf %s from %.1f to %.1f ps at its input, latest port register %+.1f ps" \
+            $name $now [lindex $best 2] [expr {$arrival - $target}]]
+    }
+    estimate_parasitics -placement
+    puts "clock: moved $moved leaf buffers of late port registers"
+}

@@ -32,6 +32,11 @@ hang_gate_clocks $gate_clock_pins 100 slow
 # Hang each macro on the tree at a tap about 70 ps ahead of the registers at SS, for the macros' input hold
 set macro_lead 70
 hang_macro_clocks $macro_clock_pins $macro_lead BUFx12_ASAP7_75t_L 60 60 slow
+
+# Pull the leaves of the latest port registers forward. The tree builder balances all 8,330
+# registers together, and its latest leaves put a few port registers 45 ps after the mean at SS,
+# where sign-off allows 44.4 ps across all 1,359 of them.
+hang_late_port_leaves [port_register_pins] 20.0 100 slow
 detailed_placement
 check_placement -verbose
 
