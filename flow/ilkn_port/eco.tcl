@@ -44,6 +44,20 @@ proc unroute_changed_nets {snapshot} {
 }
 
 read_db $build/5_2_route.odb
+
+# Repair needs a routed database whose nets all connect, and its incremental route reruns the
+# router's rounds over every marker. Above this many router markers the stage passes the routed
+# database on unrepaired and says so in its log.
+set eco_max_markers 1000
+set handle [open $build/5_2_route.rpt]
+regexp -line {^drc_markers (\d+)} [read $handle] -> routed_markers
+close $handle
+if {$routed_markers > $eco_max_markers} {
+    puts "eco: not run, the routed database has $routed_markers router markers (at most $eco_max_markers for repair)"
+    write_db $build/5_3_eco.odb
+    exit
+}
+
 read_corner_libs {slow fast}
 set_kit_rc
 set_kit_dont_use

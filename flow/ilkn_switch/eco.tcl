@@ -76,11 +76,41 @@ foreach net [$block getNets] {
     dict set signatures [$net getName] [net_signature $net]
 }
 
-# Repair setup and hold with routed parasitics
+# Take the wires off every net that a router marker names. The incremental global route builds each
+# net from its wires, and a net left open by a marker stopped the repair (RSZ-0074).
+set marked {}
+if {[file exists $build/5_2_route_drc.rpt]} {
+    set handle [open $build/5_2_route_drc.rpt]
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+        dict set marked $name 1
+    }
+    close $handle
+}
+foreach name [dict keys $marked] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: took the wires off [dict size $marked] nets named by router markers"
+
+# Repair setup and hold with routed parasitics. If the repair still stops on a net that the global
+# router cannot rebuild, the stage passes the routed database on unrepaired and says so.
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_hold $eco_hold_margin
+if {[catch {
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+    repair_hold $eco_hold_margin
+} message]} {
+    puts "eco: not run, the repair stopped: $message"
+    file copy -force $build/5_2_route.odb $build/5_3_eco.odb
+    file copy -force $build/5_2_route.rpt $build/5_3_eco.rpt
+    set handle [open $build/5_3_eco.rpt a]
+    puts $handle "eco_not_run repair stopped"
+    close $handle
+    exit
+}
 
 # Move only the new and resized cells into legal places
 set locked {}
