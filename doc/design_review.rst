@@ -201,7 +201,12 @@ upright (second review, case 6). The top's global-route congestion report
 M2, M4 and M6 at the first placement, by 5,894 with the frozen RTL and a
 routability-driven placement (run record of the top's first pass), and by
 6,953 once M6 straps crossed the tables (run record
-``2026-12-21-top-final-and-signoff``), so R7 stays open. The ``size`` check passes at both levels on the synthesized
+``2026-12-21-top-final-and-signoff``), and by 7,222 in t3. In t4 (run record
+``2026-12-21-band-and-pins``) the crossbar's band registers start beside the
+partition pins that they serve and M4 and M6 keep 5% in reserve: the band
+overflows by 751, on M3 and M5 at the partitions' inner-edge pins, and the
+top's detailed route converges to 498 markers after its ECO. R7 stays open
+until the overflow is zero. The ``size`` check passes at both levels on the synthesized
 netlists (38,406 cells in the partition, 36,901 at the top, R14).
 
 The partition's full sign-off run (run record
@@ -210,7 +215,10 @@ The partition's full sign-off run (run record
 ``ir`` fails at 1.14% against the partition's 0.5% (R8), counting each
 macro's own typical power plus 2.5 mW. ``clocks`` passes every item: port
 registers sit within 39.8 ps of the mean at SS against sign-off's 44.4 ps
-(R9), though not yet within the plan's 35 ps. Hold is met at every corner,
+(R9), though not yet within the plan's 35 ps. p4 then read 56.3 ps, and p6
+pulls the leaves of the latest port registers forward after the tree, which
+brings them within 43.6 ps at SS in its sign-off run (run record
+``2026-12-21-band-and-pins``), still short of the plan's 35 ps. Hold is met at every corner,
 macro inputs included (R15), with the macros clocked 83 to 127 ps ahead of
 the registers at SS at global route; setup misses by 120.7 ps into the
 macros' write data, on the unrepaired route. The top's sign-off run and the

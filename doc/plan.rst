@@ -180,27 +180,49 @@ Sizes and margins
 Band height
 ~~~~~~~~~~~
 
-The crossbar sets the height of the band. Consider a vertical cut between the
-west partitions' inner-edge pin groups and the crossbar at the centre. As
-built, it carries both west partitions' crossbar buses (2 x 546 wires), their
-arbiter wires (2 x 88) and the configuration bus on its way from the AHB port
-to the east partitions (about 110), about 1,380 wires in all. The flow-control
-wires of the west partitions turn west to their tables and do not cross it.
-These wires run east and west, on the horizontal layers M4 and M6 only,
-because M2 is taken by the cells and M8 by the power mesh. About 70% of the
-tracks are counted as usable after vias, pin access and straps.
+The crossbar sets the height of the band. Each of the four input words (271
+bits) must reach the two destinations on the far side of the band's centre,
+so at least 4 x 271 = 1,084 wires cross the centre line however the selects
+are split. Add the arbiter's wires from the far partitions, the configuration
+bus from the AHB port to the east partitions and the flow-control status that
+each transmit calendar reads from every output, and the estimate before
+placement came to about 1,380 wires at a cut. These wires run east and west on
+the horizontal layers M2, M4 and M6, since M8 carries the power mesh. M2 also
+serves the cells' pins, so global routing keeps a quarter of it in reserve,
+and 5% of M4 and M6.
 
-=========== ============== ============== ============= ======
-Band height M4 (48 nm)     M6 (64 nm)     Usable (70%)  Demand
-=========== ============== ============== ============= ======
-40 um       833            625            1,020         135%
-60 um       1,250          937            1,530         90%
-=========== ============== ============== ============= ======
+The table counts the nets whose pins lie on both sides of three vertical cuts
+through the placed band, at a quarter, a half and three quarters of the die's
+width (``west``, ``centre`` and ``east``), against the band's tracks.
 
-The band is 60 um tall. Because the margin is small, nothing else in the band
-may take these tracks. The tables are placed at its ends, any strap added
-there is on M7 to M9, and the top's global-route congestion report is the
-check.
+=================================== ======== ======== ======== ==============
+Placed band                         West     Centre   East     Overflow (GRT)
+=================================== ======== ======== ======== ==============
+t3, crossbar placed freely          2,287    2,276    2,026    7,222
+t4, crossbar registers at the pins  1,925    2,239    1,569    751
+=================================== ======== ======== ======== ==============
+
+=========== ================ ================ ================ =============
+Band height M2 (36 nm, 75%)  M4 (48 nm, 95%)  M6 (64 nm, 95%)  Usable in all
+=========== ================ ================ ================ =============
+60 um       1,250            1,187            890              3,327
+=========== ================ ================ ================ =============
+
+In t3 the placer put the input registers of the west partitions east of the
+centre, and their words came back west to the selects of ports 0 and 2. In t4
+each input register starts beside the partition pin that feeds it, and each
+output register beside the pin that it drives, in stacks a few rows deep
+along the band's edge. The centre still carries about 2,240 nets, of which
+about 1,440 belong to the crossbar (the input words and the selects that the
+placer built on the far side), 270 to the flow-control map and 200 to the
+arbiter. The overflow fell mostly because global routing now keeps 5% of M4
+and M6 in reserve where it kept a quarter, which the counts above show the
+band needs. Both rows are from ``runs/2026-12-21-band-and-pins.rst``, with
+the partition views of p4.
+
+The band stays 60 um tall, so the die keeps its outline at freeze
+(88,801 um2). The tables are placed at its ends, any strap added there is on
+M7 to M9, and the top's global-route congestion report is the check.
 
 Transmit buffer depth
 ~~~~~~~~~~~~~~~~~~~~~
@@ -285,6 +307,19 @@ the present outline) that is 2.1 to 2.5 W/mm2, which sets the width of the
 top's M8 and M9 straps. The estimate was made before synthesis, which found
 more flip-flops than planned. The ``power`` and ``ir`` sign-off checks replace
 it with figures from the power-virus workload at both levels.
+
+The drop at the top is judged by the project's own check
+``ir-partition-pins`` and not by the ``ir`` sign-off check. OpenROAD's
+analysis ties the pin shapes of a hardened block to one node and draws the
+block's whole current at the middle of each M6 pin shape, so at the top a
+partition's current passes one or two vias of each strap (9.06% on t3). The
+check reads the top's final database and the IR runs of both levels. It
+turns each partition's M6 pins into plain wires of the top and loads them at
+the partition's M5-M6 vias, each with the current that the partition's own
+run draws there. The top's cells and tables keep their power, and the bumps
+and layer resistances are those of the sign-off run. Adding the two worst
+drops is pessimistic, because the top's worst pin and the partition's worst
+cell do not lie at one place.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -439,15 +474,16 @@ corner.
 Partition
 ~~~~~~~~~
 
-The partition is drawn R0 with its outer edge north. Its pins are on M5 at two
-tracks (96 nm) per pin.
+The partition is drawn R0 with its outer edge north. Its pins are on M5. The
+inner-edge pins stand four tracks (192 nm) apart, since at two tracks their
+pin access and port registers crowded the rows along that edge.
 
 =============================== ===== ========================================
 Pin group                       Pins  Place
 =============================== ===== ========================================
 Receive and received calendar   292   West half of the north edge
 Transmit and transmit calendar  294   East half of the north edge
-Inner edge                      790   Middle of the south edge, about 76 um,
+Inner edge                      790   Middle of the south edge, about 152 um,
                                       with ``clk_core`` at its centre
 =============================== ===== ========================================
 
@@ -526,6 +562,15 @@ registers' one, balanced by estimate, and their registers were clocked about
 130 ps ahead of the others once routed (run record
 ``2026-12-21-partition-clock-and-repair``).
 
+The tree builder balances all 8,330 registers together, and its latest
+leaves left a few port registers 45 ps after the registers' mean at SS. After
+the macros are hung, each leaf buffer whose port registers arrive more than
+20 ps after the mean takes its input from an earlier net of the tree within
+100 um, so that its latest port register lands about 10 ps after the mean.
+Six leaves moved in p6, and the port registers then spanned -16.2 to
++15.8 ps of the mean at the tree's estimate (run record
+``2026-12-21-band-and-pins``).
+
 Power grid
 ----------
 
@@ -535,7 +580,7 @@ The block has one supply, ``VDD`` and ``VSS``.
 Level      Layer    Width (um)   Pitch (um)   Use
 ========== ======== ============ ============ =================================
 Partition  M1, M2   0.018        0.54         Rails
-Partition  M5       0.12         5.4          Straps, and the macros' M4 stripes
+Partition  M5       0.12         2.7          Straps, and the macros' M4 stripes
 Partition  M6       0.288        5.4          Straps, the partition's supply pins
 Top        M1, M2   0.018        0.54         Rails of the band's cells
 Top        M5       0.12         2.16         Over the tables' M4 stripes
@@ -549,8 +594,10 @@ Package bumps feed each rail on a 50 um pitch over the whole die. For analysis
 each bump is modelled as its 20 um square pad footprint, as source points on
 the M9 straps under it. The power-virus bench run keeps all macros reading
 and writing as often as the datapath allows (each bank in about half the
-cycles), while the analysis counts each macro at 2.5 mW whatever its
-activity.
+cycles). The analysis counts each macro at the power of the kit's typical
+macro view under that activity, with nothing added: the view already draws
+about 6 mW a buffer macro with both clocks at the core rate and about 4.4 mW
+a table, more than the 2.5 mW a macro that the estimate above counts.
 
 Test
 ----
@@ -601,7 +648,22 @@ Scan shift          every chain shifts a walking one  ``scan-sim-port``, ``scan-
                     and an alternating pattern
 Four-state          no unknown control output after   ``xcheck``
 simulation          reset (Icarus)
+Scan inputs         in func, each ``scan_in`` port    ``scan-inputs``
+                    reaches only SI pins whose SE
+                    ``scan_en`` holds
+Top IR at the       top <= 1.9% at the partitions'    ``ir-partition-pins``
+partitions          pins and band cells, with the
+                    partition's own drop <= 2.4%
+Hand-off views      each view's port arcs within      ``handoff``
+                    1 ps of the routed database,
+                    SS and FF
 =================== ================================= =============================================
+
+Flat timing excepts in func exactly the paths from the ``scan_in`` ports to
+the SI pins that they reach, since those pins carry data only while
+``scan_en`` is high. The cell's Liberty also gives SI an unconditional setup
+and hold check, which the case analysis on SE does not remove. The
+``scan-inputs`` proof runs on the same netlists before the exception is read.
 
 The starting utilization may fall up to 1.5 points below 54% because the
 outline is rounded up to whole rows and tracks. The flat checks read the

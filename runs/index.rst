@@ -47,11 +47,25 @@ Date       Level       Stage          WNS (ps) TNS (ps)  Hold  Overflow  DRC    
 2026-12-21 ilkn_switch global route   +5.7     0         +3.0  7,222     n/r    65,808       `p4 and t3 <2026-12-21-partition-p4-top-t3.rst>`_
 2026-12-21 ilkn_switch final          -51.7    -3,016    -17.2 n/r       50,583 65,808       `p4 and t3 <2026-12-21-partition-p4-top-t3.rst>`_
 2026-12-21 ilkn_switch sign-off       -51.7    -3,016    -13.4 n/r       43,041 5,822        `p4 and t3 <2026-12-21-partition-p4-top-t3.rst>`_
+2026-12-21 ilkn_port   global route   -174.5   -563      -5.0  120       n/r    8,954        `band and pins <2026-12-21-band-and-pins.rst>`_ (p5)
+2026-12-21 ilkn_port   detailed route n/r      n/r       n/r   n/r       42,849 8,954        `band and pins <2026-12-21-band-and-pins.rst>`_ (p5, first round, stopped)
+2026-12-21 ilkn_port   global route   n/r      n/r       n/r   1,020     n/r    n/r          `band and pins <2026-12-21-band-and-pins.rst>`_ (trial, M2 half kept)
+2026-12-21 ilkn_port   global route   -69.7    -5,264    +0.8  111       n/r    8,914        `band and pins <2026-12-21-band-and-pins.rst>`_ (p6)
+2026-12-21 ilkn_port   detailed route n/r      n/r       n/r   n/r       5,552  8,914        `band and pins <2026-12-21-band-and-pins.rst>`_ (p6, four rounds)
+2026-12-21 ilkn_switch placement      +0.5     0         n/r   501       n/r    65,711       `band and pins <2026-12-21-band-and-pins.rst>`_ (t4, first GRT)
+2026-12-21 ilkn_switch global route   +6.8     0         -0.3  751       n/r    65,892       `band and pins <2026-12-21-band-and-pins.rst>`_ (t4)
+2026-12-21 ilkn_switch placement      +0.4     0         n/r   1,575     n/r    65,725       `band and pins <2026-12-21-band-and-pins.rst>`_ (trial t5, first GRT)
+2026-12-21 ilkn_switch detailed route -74.5    -12,202   -19.8 n/r       916    65,892       `band and pins <2026-12-21-band-and-pins.rst>`_ (t4, seven rounds)
+2026-12-21 ilkn_switch final          -46.0    -3,671    -20.9 n/r       498    65,895       `band and pins <2026-12-21-band-and-pins.rst>`_ (t4, after the ECO)
+2026-12-21 ilkn_port   sign-off       -162.4   -13,190   -1.8  n/r       n/r    6,577        `band and pins <2026-12-21-band-and-pins.rst>`_ (p6, no drc or lvs)
+2026-12-21 ilkn_switch sign-off       -46.0    n/r       -11.5 n/r       n/r    n/r          `band and pins <2026-12-21-band-and-pins.rst>`_ (t4, in groups)
 ========== =========== ============== ======== ========= ===== ========= ====== ============ ==========================
 
 n/r: not reached at that stage (hold is judged after the clock tree, DRC
 after detailed routing; the top's sign-off runs of t2 were stopped at the machine's
-memory before DRC and before any area figure). The DRC of t3's sign-off row counts the deck's markers on
+memory before DRC and before any area figure). The rows of the placement stage marked first GRT give the overflow of the
+top's first global route, before the tree. DRC after a route counts the
+router's markers. The DRC of t3's sign-off row counts the deck's markers on
 the 190 of 946 windows that it ran. Hold is the worst of SS and FF. The top's area
 counts the four partitions and the eight tables as placed blocks. The rows of
 2026-12-20 up to the first global route of the top rest on netlists that had
