@@ -339,8 +339,8 @@ Router markers (flow)      50,583                   498
 t4's worst setup path runs inside the arbiter (``u_arbiter.arb_grant[0]``
 into ``u_arbiter.input_open[3]``), and its worst hold path from
 ``p0_tx_ready`` into ``u_port0``, as in t3. ``clocks``, ``sdc``,
-``constrained`` and ``exceptions`` pass, with the band's registers within
-19.7 ps of the mean and 40.2 ps of skew. ``power`` and ``ir`` stop on
+``constrained`` and ``exceptions`` pass, with the top's port registers within
+19.7 ps of the mean and 40.2 ps of skew over its registers. ``power`` and ``ir`` stop on
 ``power.macro_mw = 0.0`` as at p6, 498 pins exceed the slew limit at SS (14
 at TT and FF), ``levels`` fails on the partition's run, and ``goals`` could
 not read the bench figures, since the group left the bench out. The deck was
