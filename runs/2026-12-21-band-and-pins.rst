@@ -365,3 +365,12 @@ What was not run
   at the partitions) were not run on t4 or p6; their figures are from t3 with
   p4.
 - The clock trunk was not replanned.
+
+Flat checks on t4 with p4
+-------------------------
+
+``make flat-timing flat-clocks`` on t4's sign-off netlist and extraction with
+p4's: func setup -86.7 ps at SS (inside the partitions, as in p4) and hold
+-11.1 ps at FF; ``clk_core`` insertion 594.2 ps at SS (t3: 610.5 ps), skew
+110.7 ps over the registers alone and port registers 66.8 ps at SS (p4's
+tree). scan_shift was not run, since make stopped on the func misses.

@@ -43,8 +43,8 @@ derated by 10%, so it is an estimate.
 | Top sign-off | SIGNOFF PASS | not finished on t4: run in groups, placement, grid, macros, structure, size, parasitics, corners, clocks, sdc, constrained and exceptions pass; power and ir stop on the locked `power.macro_mw = 0.0` (`tool:` rows), slack and electrical (498 slew pins at SS) open, levels fails on the partition's run; on the deck's first 23 windows the V6 spacing faults of t3's grid (6,454 there) are gone | `signoff run signoff/ilkn_switch.toml --only ...` on t4 |
 | Top setup and hold | met at SS and FF | setup -46.0 ps SS in func (inside the arbiter), +42.3 ps in scan_shift; hold -11.5 ps FF (`p0_tx_ready`) | `signoff run signoff/ilkn_switch.toml --only ...` on t4 |
 | Top static IR drop | 1.9% on the top, 2.4% with the partition | 1.80% on the top's metal at the partitions' pins (VSS), 2.94% with the partition's own 1.14%; sign-off's `ir` reads 9.06%, where its analysis draws each partition's whole current at the middle of its pin shapes (`tool:` row) | `make ir-partition-pins` (t3 with p4) |
-| Flat timing of the assembled block | met at SS and FF | setup -86.7 ps SS inside the partitions; hold -13.6 ps FF (`p2_tx_ready`); the scan-input paths are excepted in func, proven by `scan-inputs` | `make own-checks` (t3 with p4) |
-| Flat clock insertion and skew; port registers | 600 ps and 100 ps; 35 ps | insertion 610.5 ps SS; skew 112.0 ps over the registers; port registers 66.8 ps SS | `make own-checks` (t3 with p4) |
+| Flat timing of the assembled block | met at SS and FF | setup -86.7 ps SS inside the partitions; hold -11.1 ps FF in func; the scan-input paths are excepted in func, proven by `scan-inputs` | `make flat-timing` (t4 with p4) |
+| Flat clock insertion and skew; port registers | 600 ps and 100 ps; 35 ps | insertion 594.2 ps SS; skew 110.7 ps over the registers; port registers 66.8 ps SS | `make flat-clocks` (t4 with p4) |
 | SLVT share of cells | at most 35% | 0.34% of the assembled block | `make own-checks` (t3 with p4) |
 | Scan shift through every chain | all chains shift | 20 chains, 39,410 flops | `make scan-sim-top` (t3) |
 | Partition starting utilization | 54% | 53.7% | `make floorplan-figures` |
@@ -74,8 +74,8 @@ Open, each with its figure in the table above or in `signoff/pending`:
 - The top's sign-off `ir` check draws each partition's whole current at one node (`tool:` row);
   `make ir-partition-pins` stands in and misses 2.4% by 0.54 points, mostly through the partition's
   own drop.
-- Flat clock insertion and register skew miss at the assembled block; the clock trunk was not
-  replanned.
+- Flat register skew and port-register skew miss at the assembled block (insertion now meets
+  600 ps on t4); the clock trunk was not replanned.
 - The band's table BIST writes all rows before it reads them, so an address fault that copies
   a write into a higher row goes unseen (documented in [doc/verification.rst](doc/verification.rst)).
 
