@@ -344,8 +344,18 @@ into ``u_arbiter.input_open[3]``), and its worst hold path from
 ``power.macro_mw = 0.0`` as at p6, 498 pins exceed the slew limit at SS (14
 at TT and FF), ``levels`` fails on the partition's run, and ``goals`` could
 not read the bench figures, since the group left the bench out. The deck was
-started again with four jobs and had not finished when this record was
-written.
+started again with four jobs (``--only drc -j 4``, 48 minutes) and ran on
+190 of the die's 946 windows:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 22 items passed, 2894 s
+   figures: drc_violations 1113, drc_stock_markers 158691
+
+t3's run had 43,041 markers on its 190 windows, 35,832 of them V6.S.1-2-3;
+t4 has none of that rule. The 1,113 left are M4.S.2 (373), M4.AUX.3 (303),
+M4.S.1 (284), V4.S.1-2-3 (41) and smaller counts, at the router's remaining
+markers.
 
 What was not run
 ----------------

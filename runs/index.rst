@@ -58,7 +58,7 @@ Date       Level       Stage          WNS (ps) TNS (ps)  Hold  Overflow  DRC    
 2026-12-21 ilkn_switch detailed route -74.5    -12,202   -19.8 n/r       916    65,892       `band and pins <2026-12-21-band-and-pins.rst>`_ (t4, seven rounds)
 2026-12-21 ilkn_switch final          -46.0    -3,671    -20.9 n/r       498    65,895       `band and pins <2026-12-21-band-and-pins.rst>`_ (t4, after the ECO)
 2026-12-21 ilkn_port   sign-off       -162.4   -13,190   -1.8  n/r       n/r    6,577        `band and pins <2026-12-21-band-and-pins.rst>`_ (p6, no drc or lvs)
-2026-12-21 ilkn_switch sign-off       -46.0    n/r       -11.5 n/r       n/r    n/r          `band and pins <2026-12-21-band-and-pins.rst>`_ (t4, in groups)
+2026-12-21 ilkn_switch sign-off       -46.0    -3,675    -11.5 n/r       1,113  n/r          `band and pins <2026-12-21-band-and-pins.rst>`_ (t4, in groups)
 ========== =========== ============== ======== ========= ===== ========= ====== ============ ==========================
 
 n/r: not reached at that stage (hold is judged after the clock tree, DRC

@@ -40,7 +40,7 @@ derated by 10%, so it is an estimate.
 | Partition port-register skew | within 44.4 ps of the mean (plan: 35 ps) | 43.6 ps at SS (p4: 56.3 ps); all registers 125.5 ps | `signoff run signoff/ilkn_port.toml` on p6 |
 | Top global-route overflow | 0 | 751 (t3: 7,222) | `make route-grt-top` (t4) |
 | Top routing | 0 router markers | 916 after seven rounds (38,221 after the first; t3: 50,583 after one) | `make route-top TOP_ROUTE_ROUNDS=6` (t4) |
-| Top sign-off | SIGNOFF PASS | not finished on t4: run in groups, placement, grid, macros, structure, size, parasitics, corners, clocks, sdc, constrained and exceptions pass; power and ir stop on the locked `power.macro_mw = 0.0` (`tool:` rows), slack and electrical (498 slew pins at SS) open, levels fails on the partition's run; on the deck's first 23 windows the V6 spacing faults of t3's grid (6,454 there) are gone | `signoff run signoff/ilkn_switch.toml --only ...` on t4 |
+| Top sign-off | SIGNOFF PASS | not finished on t4: run in groups, placement, grid, macros, structure, size, parasitics, corners, clocks, sdc, constrained and exceptions pass; power and ir stop on the locked `power.macro_mw = 0.0` (`tool:` rows), slack and electrical (498 slew pins at SS) open, levels fails on the partition's run; drc 1,113 markers on 190 windows (t3: 43,041), none of them the V6 spacing faults of t3's grid | `signoff run signoff/ilkn_switch.toml --only ...` on t4 |
 | Top setup and hold | met at SS and FF | setup -46.0 ps SS in func (inside the arbiter), +42.3 ps in scan_shift; hold -11.5 ps FF (`p0_tx_ready`) | `signoff run signoff/ilkn_switch.toml --only ...` on t4 |
 | Top static IR drop | 1.9% on the top, 2.4% with the partition | 1.80% on the top's metal at the partitions' pins (VSS), 2.94% with the partition's own 1.14%; sign-off's `ir` reads 9.06%, where its analysis draws each partition's whole current at the middle of its pin shapes (`tool:` row) | `make ir-partition-pins` (t3 with p4) |
 | Flat timing of the assembled block | met at SS and FF | setup -86.7 ps SS inside the partitions; hold -11.1 ps FF in func; the scan-input paths are excepted in func, proven by `scan-inputs` | `make flat-timing` (t4 with p4) |
@@ -57,7 +57,7 @@ Closed: the RTL of both levels, frozen, with twelve bench runs, coverage and mut
 levels in CI (30 of 30 mutants caught at the top); memory BIST shown to find stuck-at, address and
 coupling faults on RTL and netlists; the four-state simulation; the flow to GDS at both levels as
 make stages, with a routed-database ECO stage at each level; the top's band (global-route overflow
-from 7,222 to 751, and a top that now converges in detailed routing); the top grid's V6 cut pitch;
+from 7,222 to 751, and a top that now converges in detailed routing); the top grid's V6 cut pitch (no V6 spacing fault left in t4's deck run);
 the own checks (scan shift, flat timing with its proven scan-input exception, flat clocks, SLVT,
 floorplan figures, the top's drop at the partitions, the hand-off views), each seen to fail on its
 negative case; the hand-off views by `make handoff`.
