@@ -43,13 +43,13 @@ proc unroute_changed_nets {snapshot} {
     return [dict size $nets]
 }
 
-read_db $build/5_2_route.odb
+read_db $build/5_2_reroute.odb
 
 # Repair needs a routed database whose nets all connect, and its incremental route reruns the
 # router's rounds over every marker. Above this many router markers the stage passes the routed
 # database on unrepaired and says so in its log.
 set eco_max_markers 1000
-set handle [open $build/5_2_route.rpt]
+set handle [open $build/5_2_reroute.rpt]
 regexp -line {^drc_markers (\d+)} [read $handle] -> routed_markers
 close $handle
 if {$routed_markers > $eco_max_markers} {

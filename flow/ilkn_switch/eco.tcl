@@ -95,11 +95,14 @@ foreach name [dict keys $marked] {
 }
 puts "eco: took the wires off [dict size $marked] nets named by router markers"
 
-# Repair setup and hold with routed parasitics. If the repair still stops on a net that the global
-# router cannot rebuild, the stage passes the routed database on unrepaired and says so.
+# Repair slew and load, then setup and hold, with routed parasitics. The routed band nets ran past
+# the slew limit that the global route's estimate had met (t4: 498 pins at SS). If the repair still
+# stops on a net that the global router cannot rebuild, the stage passes the routed database on
+# unrepaired and says so.
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 global_route -start_incremental
 if {[catch {
+    repair_design
     repair_timing -setup -setup_margin 0 -repair_tns 100
     repair_hold $eco_hold_margin
 } message]} {
