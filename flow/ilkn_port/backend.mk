@@ -52,20 +52,20 @@ $(PORT)/5_2_route.odb: $(PORT)/5_2_route.hash $(PORT)/5_1_grt.odb
 	@sed 's/^/route-port: /' $(PORT)/5_2_route.rpt
 
 $(PORT)/5_2_reroute.hash: FORCE
-	$(call hash,$(PORT_BACKEND) flow/ilkn_port/reroute.tcl,$(THREADS) $(PORT_REROUTE_ROUNDS))
+	$(call hash,$(PORT_BACKEND) flow/lib/droute.tcl flow/ilkn_port/reroute.tcl,$(THREADS) $(PORT_REROUTE_ROUNDS))
 
 $(PORT)/5_2_reroute.odb: $(PORT)/5_2_reroute.hash $(PORT)/5_2_route.odb
-	$(call run,reroute-port,FLOW_BUILD=$(PORT) FLOW_REROUTE_ROUNDS=$(PORT_REROUTE_ROUNDS) $(OPENROAD) flow/ilkn_port/reroute.tcl,$(PORT)/5_2_reroute.log)
+	$(call run,reroute-port,FLOW_BUILD=$(PORT) FLOW_REROUTE_ROUNDS=$(PORT_REROUTE_ROUNDS) FLOW_LOG=$(PORT)/5_2_reroute.log $(OPENROAD) flow/ilkn_port/reroute.tcl,$(PORT)/5_2_reroute.log)
 	@sed 's/^/reroute-port: /' $(PORT)/5_2_reroute.rpt
 
 reroute-port: $(PORT)/5_2_reroute.odb
 
 # Timing repair on the routed database
 $(PORT)/5_3_eco.hash: FORCE
-	$(call hash,$(PORT_BACKEND) flow/ilkn_port/eco.tcl $(PORT_SDC),$(THREADS))
+	$(call hash,$(PORT_BACKEND) flow/lib/droute.tcl flow/ilkn_port/eco.tcl $(PORT_SDC),$(THREADS))
 
 $(PORT)/5_3_eco.odb: $(PORT)/5_3_eco.hash $(PORT)/5_2_reroute.odb
-	$(call run,eco-port,FLOW_BUILD=$(PORT) $(OPENROAD) flow/ilkn_port/eco.tcl,$(PORT)/5_3_eco.log)
+	$(call run,eco-port,FLOW_BUILD=$(PORT) FLOW_LOG=$(PORT)/5_3_eco.log $(OPENROAD) flow/ilkn_port/eco.tcl,$(PORT)/5_3_eco.log)
 	@grep -E "^eco:" $(PORT)/5_3_eco.log | sed 's/^/eco-port: /'
 
 eco-port: $(PORT)/5_3_eco.odb

@@ -2,6 +2,7 @@
 
 source flow/ilkn_port/setup.tcl
 source flow/lib/backend.tcl
+source flow/lib/droute.tcl
 
 # Extract the routed wires with the platform's rules and read them for every corner
 proc extract_for_corners {spef_file corners} {
@@ -45,10 +46,10 @@ proc unroute_changed_nets {snapshot} {
 
 read_db $build/5_2_reroute.odb
 
-# Repair needs a routed database whose nets all connect, and its incremental route reruns the
-# router's rounds over every marker. Above this many router markers the stage passes the routed
-# database on unrepaired and says so in its log.
-set eco_max_markers 1000
+# Repair needs a routed database whose nets all connect, so the nets that router markers name are
+# routed again with the repaired ones. Above this many markers the stage passes the routed database
+# on unrepaired and says so in its log.
+set eco_max_markers 3000
 set handle [open $build/5_2_reroute.rpt]
 regexp -line {^drc_markers (\d+)} [read $handle] -> routed_markers
 close $handle
@@ -71,6 +72,24 @@ report_corners $build/5_3_eco_before.rpt {slow fast}
 # past the slew limit that the placement estimate had met), then hold, then setup, keeping every
 # existing buffer so that no routed net merges
 set snapshot [placement_snapshot]
+
+# Take the wires off every net that a router marker names. The incremental global route builds each
+# net from its wires, and a net left open by a marker stops the repair (RSZ-0074).
+set marked {}
+set handle [open $build/5_2_reroute_drc.rpt]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+    dict set marked $name 1
+}
+close $handle
+set block [ord::get_db_block]
+foreach name [dict keys $marked] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: took the wires off [dict size $marked] nets named by router markers"
 global_route -start_incremental
 allow_slvt 0
 repair_design
@@ -84,8 +103,7 @@ check_placement -verbose
 unroute_changed_nets $snapshot
 global_route -end_incremental -allow_congestion
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-detailed_route -output_drc $build/5_3_eco_drc.rpt \
-    -droute_end_iter 20 -verbose 1
+detailed_route_on_routed $::env(FLOW_LOG) -output_drc $build/5_3_eco_drc.rpt -droute_end_iter 20 -verbose 1
 
 set violations 0
 if {[file exists $build/5_3_eco_drc.rpt]} {

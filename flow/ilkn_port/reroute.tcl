@@ -7,6 +7,7 @@
 
 source flow/ilkn_port/setup.tcl
 source flow/lib/backend.tcl
+source flow/lib/droute.tcl
 
 set rounds $::env(FLOW_REROUTE_ROUNDS)
 set handle [open $build/5_2_route.rpt]
@@ -24,7 +25,8 @@ if {$markers == 0 || $rounds == 0} {
 } else {
     puts "reroute: $markers markers from the first route, up to $rounds more rounds"
     set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-    detailed_route -output_drc $build/5_2_reroute_drc.rpt -droute_end_iter $rounds -verbose 1
+
+    detailed_route_on_routed $::env(FLOW_LOG) -output_drc $build/5_2_reroute_drc.rpt -droute_end_iter $rounds -verbose 1
     set markers [detailed_route_num_drvs]
 }
 

@@ -86,6 +86,14 @@ foreach {layer adjustment} $grt_adjustments {
 global_placement -density $place_density -timing_driven -routability_driven
 foreach inst $anchored { $inst setPlacementStatus PLACED }
 
+# Give each constant pin a tie cell of its own. Synthesis leaves one tie cell for the whole top, whose
+# net to the four partitions' cfg_addr[1:0] pins crossed the partitions at no capacity (t6: 501 of the
+# global route's 751 overflow).
+foreach {master port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+    set library [get_name [get_property [lindex [get_lib_cells $master] 0] library]]
+    repair_tie_fanout -separation 0.5 $library/$master/$port
+}
+
 # Stitch the band's chains by location, three on the core clock and one on the fabric clock
 scan_stitch clk_core {{scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]} {scan_in[18] scan_out[18]}} \
     {*first_stage*} 5.4
