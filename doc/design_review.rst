@@ -203,10 +203,16 @@ routability-driven placement (run record of the top's first pass), and by
 6,953 once M6 straps crossed the tables (run record
 ``2026-12-21-top-final-and-signoff``), and by 7,222 in t3. In t4 (run record
 ``2026-12-21-band-and-pins``) the crossbar's band registers start beside the
-partition pins that they serve and M4 and M6 keep 5% in reserve: the band
-overflows by 751, on M3 and M5 at the partitions' inner-edge pins, and the
-top's detailed route converges to 498 markers after its ECO. R7 stays open
-until the overflow is zero. The ``size`` check passes at both levels on the synthesized
+partition pins that they serve and M4 and M6 keep 5% in reserve, and the
+top's detailed route converges to 498 markers after its ECO. Global routing
+still reports 751 overflow, but the congestion report names only three nets
+for all but one of them, none in the band: the one tie-low net that drives
+the four partitions' ``cfg_addr[1:0]`` pins (500), which crosses the
+partitions where no track is free below M7, and the two clock-trunk branches
+over the southern partitions (250), which the global router puts on M5
+while the detailed router takes them on M7. The top's placement now gives
+each constant pin a tie cell of its own. R7 stays open until the overflow
+is zero. The ``size`` check passes at both levels on the synthesized
 netlists (38,406 cells in the partition, 36,901 at the top, R14).
 
 The partition's full sign-off run (run record

@@ -218,7 +218,11 @@ placer built on the far side), 270 to the flow-control map and 200 to the
 arbiter. The overflow fell mostly because global routing now keeps 5% of M4
 and M6 in reserve where it kept a quarter, which the counts above show the
 band needs. Both rows are from ``runs/2026-12-21-band-and-pins.rst``, with
-the partition views of p4.
+the partition views of p4. Of t4's 751, only one is in the band. The rest
+lie on three nets over the partitions, where only M7 is free: the single
+tie-low net to every partition's ``cfg_addr[1:0]`` (500) and the two trunk
+branches (250, routed on M7 in detail). Each constant pin now has a tie
+cell of its own, placed beside it.
 
 The band stays 60 um tall, so the die keeps its outline at freeze
 (88,801 um2). The tables are placed at its ends, any strap added there is on
