@@ -1,6 +1,6 @@
 # Partition back end
 
-.PHONY: cts-port grt-port route-port reroute-port final-port gds-port eco-port
+.PHONY: cts-port grt-port route-port final-port gds-port eco-port
 
 cts-port: $(PORT)/4_cts.odb
 grt-port: $(PORT)/5_1_grt.odb
@@ -38,11 +38,8 @@ $(PORT)/5_1_grt.odb: $(PORT)/5_1_grt.hash $(PORT)/4_cts.odb
 	@grep -E "^Total +[0-9]" $(PORT)/5_1_grt.log | tail -1 | sed 's/^/grt-port: overflow /'
 	@sed 's/^/grt-port: /' $(PORT)/5_1_grt.rpt
 
-# Detailed route in two stages: the first rounds from the global route's guides (about half an hour
-# each at this size), then further rounds on the routed database, which work only where markers remain.
-# Fewer rounds give a routed database with markers left in it.
-PORT_ROUTE_ROUNDS ?= 3
-PORT_REROUTE_ROUNDS ?= 20
+# Detailed route. Fewer rounds (PORT_ROUTE_ROUNDS=3) give a routed database with markers left in it.
+PORT_ROUTE_ROUNDS ?= 40
 
 $(PORT)/5_2_route.hash: FORCE
 	$(call hash,$(PORT_BACKEND) flow/ilkn_port/route.tcl,$(THREADS) $(PORT_ROUTE_ROUNDS))
@@ -51,20 +48,11 @@ $(PORT)/5_2_route.odb: $(PORT)/5_2_route.hash $(PORT)/5_1_grt.odb
 	$(call run,route-port,FLOW_BUILD=$(PORT) FLOW_ROUTE_ROUNDS=$(PORT_ROUTE_ROUNDS) $(OPENROAD) flow/ilkn_port/route.tcl,$(PORT)/5_2_route.log)
 	@sed 's/^/route-port: /' $(PORT)/5_2_route.rpt
 
-$(PORT)/5_2_reroute.hash: FORCE
-	$(call hash,$(PORT_BACKEND) flow/lib/droute.tcl flow/ilkn_port/reroute.tcl,$(THREADS) $(PORT_REROUTE_ROUNDS))
-
-$(PORT)/5_2_reroute.odb: $(PORT)/5_2_reroute.hash $(PORT)/5_2_route.odb
-	$(call run,reroute-port,FLOW_BUILD=$(PORT) FLOW_REROUTE_ROUNDS=$(PORT_REROUTE_ROUNDS) FLOW_LOG=$(PORT)/5_2_reroute.log $(OPENROAD) flow/ilkn_port/reroute.tcl,$(PORT)/5_2_reroute.log)
-	@sed 's/^/reroute-port: /' $(PORT)/5_2_reroute.rpt
-
-reroute-port: $(PORT)/5_2_reroute.odb
-
 # Timing repair on the routed database
 $(PORT)/5_3_eco.hash: FORCE
 	$(call hash,$(PORT_BACKEND) flow/lib/droute.tcl flow/ilkn_port/eco.tcl $(PORT_SDC),$(THREADS))
 
-$(PORT)/5_3_eco.odb: $(PORT)/5_3_eco.hash $(PORT)/5_2_reroute.odb
+$(PORT)/5_3_eco.odb: $(PORT)/5_3_eco.hash $(PORT)/5_2_route.odb
 	$(call run,eco-port,FLOW_BUILD=$(PORT) FLOW_LOG=$(PORT)/5_3_eco.log $(OPENROAD) flow/ilkn_port/eco.tcl,$(PORT)/5_3_eco.log)
 	@grep -E "^eco:" $(PORT)/5_3_eco.log | sed 's/^/eco-port: /'
 

@@ -44,13 +44,13 @@ proc unroute_changed_nets {snapshot} {
     return [dict size $nets]
 }
 
-read_db $build/5_2_reroute.odb
+read_db $build/5_2_route.odb
 
 # Repair needs a routed database whose nets all connect, so the nets that router markers name are
 # routed again with the repaired ones. Above this many markers the stage passes the routed database
 # on unrepaired and says so in its log.
 set eco_max_markers 3000
-set handle [open $build/5_2_reroute.rpt]
+set handle [open $build/5_2_route.rpt]
 regexp -line {^drc_markers (\d+)} [read $handle] -> routed_markers
 close $handle
 if {$routed_markers > $eco_max_markers} {
@@ -76,7 +76,7 @@ set snapshot [placement_snapshot]
 # Take the wires off every net that a router marker names. The incremental global route builds each
 # net from its wires, and a net left open by a marker stops the repair (RSZ-0074).
 set marked {}
-set handle [open $build/5_2_reroute_drc.rpt]
+set handle [open $build/5_2_route_drc.rpt]
 foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
     dict set marked $name 1
 }
