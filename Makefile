@@ -126,6 +126,7 @@ include flow/ilkn_port/backend.mk
 include flow/ilkn_switch/backend.mk
 include scripts/checks.mk
 include scripts/ir.mk
+include scripts/power.mk
 include flow/handoff.mk
 include tb/bench.mk
 
@@ -206,7 +207,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-port || status=1; \
 	$(MAKE) --no-print-directory final-top || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	for check in scan-sim-port scan-sim-top xcheck own-checks ir-partition-pins handoff; do \
+	for check in scan-sim-port scan-sim-top xcheck own-checks ir-partition-pins power-ir handoff; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	echo "signoff: finished, status $$status"; exit $$status
