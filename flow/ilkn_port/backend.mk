@@ -53,7 +53,7 @@ $(PORT)/5_3_eco.hash: FORCE
 	$(call hash,$(PORT_BACKEND) flow/lib/droute.tcl flow/ilkn_port/eco.tcl $(PORT_SDC),$(THREADS))
 
 $(PORT)/5_3_eco.odb: $(PORT)/5_3_eco.hash $(PORT)/5_2_route.odb
-	$(call run,eco-port,FLOW_BUILD=$(PORT) FLOW_LOG=$(PORT)/5_3_eco.log $(OPENROAD) flow/ilkn_port/eco.tcl,$(PORT)/5_3_eco.log)
+	$(call run,eco-port,FLOW_BUILD=$(PORT) $(OPENROAD) flow/ilkn_port/eco.tcl,$(PORT)/5_3_eco.log)
 	@grep -E "^eco:" $(PORT)/5_3_eco.log | sed 's/^/eco-port: /'
 
 eco-port: $(PORT)/5_3_eco.odb

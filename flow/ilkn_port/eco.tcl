@@ -103,7 +103,7 @@ check_placement -verbose
 unroute_changed_nets $snapshot
 global_route -end_incremental -allow_congestion
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-detailed_route_on_routed $::env(FLOW_LOG) -output_drc $build/5_3_eco_drc.rpt -droute_end_iter 20 -verbose 1
+detailed_route_on_routed $build/5_3_eco.log -output_drc $build/5_3_eco_drc.rpt -droute_end_iter 20 -verbose 1
 
 set violations 0
 if {[file exists $build/5_3_eco_drc.rpt]} {

@@ -54,7 +54,7 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash $(TOP)/5_1_grt.odb
 
 # Last repair on the routed database
 $(TOP)/5_3_eco.hash: FORCE
-	$(call hash,$(TOP_BACKEND) flow/ilkn_switch/eco.tcl $(TOP_SDC),$(THREADS) $(TOP_ROUTE_ROUNDS))
+	$(call hash,$(TOP_BACKEND) flow/lib/droute.tcl flow/ilkn_switch/eco.tcl $(TOP_SDC),$(THREADS) $(TOP_ROUTE_ROUNDS))
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.hash $(TOP)/5_2_route.odb
 	$(call run,eco-top,FLOW_BUILD=$(TOP) FLOW_PORT=$(PORT) FLOW_ROUTE_ROUNDS=$(TOP_ROUTE_ROUNDS) $(OPENROAD) flow/ilkn_switch/eco.tcl,$(TOP)/5_3_eco.log)

@@ -2,6 +2,7 @@
 
 source flow/ilkn_switch/setup.tcl
 source flow/ilkn_switch/backend.tcl
+source flow/lib/droute.tcl
 
 read_db $build/5_2_route.odb
 read_top_corners
@@ -142,7 +143,8 @@ foreach net [$block getNets] {
 puts "eco: $rerouted nets to route again"
 global_route -end_incremental
 if {$rerouted > 0} {
-    detailed_route -droute_end_iter $::env(FLOW_ROUTE_ROUNDS) -output_drc $build/5_3_eco_drc.rpt -verbose 1
+    detailed_route_on_routed $build/5_3_eco.log -droute_end_iter $::env(FLOW_ROUTE_ROUNDS) -output_drc $build/5_3_eco_drc.rpt \
+        -verbose 1
     set violations [detailed_route_num_drvs]
 } else {
     set handle [open $build/5_2_route.rpt]

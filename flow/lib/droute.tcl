@@ -2,7 +2,7 @@
 
 # The router can stop on a pin that it finds no access point for on a routed database (DRT-1231),
 # on a net that it had not touched. Take that net's wires off and start again, up to ten times. The
-# pin is read from the stage's log, since the error itself carries only its number.
+# pin is read from the stage's log, which make writes, since the error itself carries only its number.
 proc detailed_route_on_routed {log_file args} {
     set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
