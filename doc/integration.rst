@@ -611,17 +611,19 @@ their derated typical Liberty.
      - t3 with p4, ``make own-checks``
    * - Static IR drop, partition, VDD and VSS
      - 0.5%
-     - 0.93%, 1.14%, counting each macro at its view's power plus 2.5 mW
-     - p4 sign-off
+     - 0.748%, 0.693% at the workload's power (0.935%, 0.866% at 1.25
+       times), counting each macro at its view's power
+     - ``make power-ir``, p6
    * - Static IR drop, top, VDD and VSS
      - 1.9%
      - 9.06%, 8.71%, with each partition's whole current drawn at one node
      - t3 sign-off
    * - Power at the power-virus workload
      -
-     - 509.6 mW for the block (about 0.73 A at 0.7 V, 11 mA a ``VDD``
-       bump), 103.6 mW a partition
-     - t3 and p4 sign-off, power
+     - 430.25 mW for the block (about 0.61 A at 0.7 V), 87.27 mW a
+       partition, each macro at its typical view's power (6.19 mW a buffer
+       macro, 4.50 mW a table)
+     - ``make power-ir``, t4 with four partitions of p6
    * - Scan chain lengths
      -
      - 2,082 or 2,083 flops in each of chains 0 to 15, 1,944, 1,944 and

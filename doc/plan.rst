@@ -309,8 +309,17 @@ at 2.5 mW each, about 35 mW for flip-flop clocking, and the rest for the tree
 and the datapath. Over the die (0.072 mm2 at the first estimate, 0.087 mm2 at
 the present outline) that is 2.1 to 2.5 W/mm2, which sets the width of the
 top's M8 and M9 straps. The estimate was made before synthesis, which found
-more flip-flops than planned. The ``power`` and ``ir`` sign-off checks replace
-it with figures from the power-virus workload at both levels.
+more flip-flops than planned.
+
+The workload gives far more. Under the bench's workload run the kit's typical
+macro view draws 6.19 mW a buffer macro and 4.50 mW a table, where the
+specification counts 2.5 mW, and the analysis counts each macro at its view's
+power with nothing added. A partition then draws 87.27 mW (49.56 mW of it in
+its eight macros), the top's own cells and tables 81.17 mW, and the block
+430.25 mW, about 4.8 W/mm2 (``make power-ir`` on p6 and t4). Counted at
+2.5 mW a macro, the block would draw 296 mW. The ``power`` and ``ir``
+sign-off checks stop on the macro power of 0.0 that the limits set, so
+``make power-ir`` gives these figures and the partition's drop.
 
 The drop at the top is judged by the project's own check
 ``ir-partition-pins`` and not by the ``ir`` sign-off check. OpenROAD's
@@ -323,7 +332,9 @@ the partition's M5-M6 vias, each with the current that the partition's own
 run draws there. The top's cells and tables keep their power, and the bumps
 and layer resistances are those of the sign-off run. Adding the two worst
 drops is pessimistic, because the top's worst pin and the partition's worst
-cell do not lie at one place.
+cell do not lie at one place. While the sign-off ``ir`` runs stop on the
+limits' macro power, the check has no run to read and fails. Its last figures
+are from t3 and p4.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
