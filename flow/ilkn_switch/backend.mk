@@ -53,11 +53,15 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash $(TOP)/5_1_grt.odb
 	@sed 's/^/route-top: /' $(TOP)/5_2_route.rpt
 
 # Last repair on the routed database
+# Routing rounds after the repair. The router's last rounds on the top take about ten minutes each
+# for a few markers (t6: 152 to 123 in three), so the ECO stops earlier than the route.
+TOP_ECO_ROUNDS ?= 8
+
 $(TOP)/5_3_eco.hash: FORCE
-	$(call hash,$(TOP_BACKEND) flow/lib/droute.tcl flow/ilkn_switch/eco.tcl $(TOP_SDC),$(THREADS) $(TOP_ROUTE_ROUNDS))
+	$(call hash,$(TOP_BACKEND) flow/lib/droute.tcl flow/ilkn_switch/eco.tcl $(TOP_SDC),$(THREADS) $(TOP_ECO_ROUNDS))
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.hash $(TOP)/5_2_route.odb
-	$(call run,eco-top,FLOW_BUILD=$(TOP) FLOW_PORT=$(PORT) FLOW_ROUTE_ROUNDS=$(TOP_ROUTE_ROUNDS) $(OPENROAD) flow/ilkn_switch/eco.tcl,$(TOP)/5_3_eco.log)
+	$(call run,eco-top,FLOW_BUILD=$(TOP) FLOW_PORT=$(PORT) FLOW_ROUTE_ROUNDS=$(TOP_ECO_ROUNDS) $(OPENROAD) flow/ilkn_switch/eco.tcl,$(TOP)/5_3_eco.log)
 	@grep -E "^eco:" $(TOP)/5_3_eco.log | sed 's/^/eco-top: /'
 	@sed 's/^/eco-top: /' $(TOP)/5_3_eco.rpt
 
