@@ -59,6 +59,11 @@ Date       Level       Stage          WNS (ps) TNS (ps)  Hold  Overflow  DRC    
 2026-12-21 ilkn_switch final          -46.0    -3,671    -20.9 n/r       498    65,895       `band and pins <2026-12-21-band-and-pins.rst>`_ (t4, after the ECO)
 2026-12-21 ilkn_port   sign-off       -162.4   -13,190   -1.8  n/r       n/r    6,577        `band and pins <2026-12-21-band-and-pins.rst>`_ (p6, no drc or lvs)
 2026-12-21 ilkn_switch sign-off       -46.0    -3,675    -11.5 n/r       1,113  n/r          `band and pins <2026-12-21-band-and-pins.rst>`_ (t4, in groups)
+2026-12-21 ilkn_switch global route   -92.3    -395      +5.4  751       n/r    65,876       `t6 and macro row <2026-12-22-top-t6-and-macro-row.rst>`_ (t6, on p6)
+2026-12-21 ilkn_port   detailed route n/r      n/r       n/r   n/r       8,031  8,914        `t6 and macro row <2026-12-22-top-t6-and-macro-row.rst>`_ (p6 routed on, stopped)
+2026-12-21 ilkn_port   global route   -31.0    -72       -16.9 74        n/r    8,901        `t6 and macro row <2026-12-22-top-t6-and-macro-row.rst>`_ (trial p8, macros north)
+2026-12-22 ilkn_port   detailed route n/r      n/r       n/r   n/r       4,521  8,901        `t6 and macro row <2026-12-22-top-t6-and-macro-row.rst>`_ (trial p8, four rounds)
+2026-12-22 ilkn_switch detailed route n/r      n/r       n/r   n/r       117    65,876       `t6 and macro row <2026-12-22-top-t6-and-macro-row.rst>`_ (t6, nineteen rounds)
 ========== =========== ============== ======== ========= ===== ========= ====== ============ ==========================
 
 n/r: not reached at that stage (hold is judged after the clock tree, DRC

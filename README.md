@@ -18,12 +18,14 @@ calendar tables in the band.
 
 The design is not signed off. The RTL is frozen at commit `877c63a` (see [doc/plan.rst](doc/plan.rst),
 section RTL freeze, which lists the later changes, to simulation-only code). Bench figures come from
-`signoff run --only bench` on the RTL. Layout figures come from three runs of this commit's flow
-scripts, all at eight threads (run record [2026-12-21-band-and-pins](runs/2026-12-21-band-and-pins.rst)):
-partition p6, routed with three rounds of detailed routing; top t4, built on the views of the routed
-partition p4 (run record [2026-12-21-partition-p4-top-t3](runs/2026-12-21-partition-p4-top-t3.rst)),
-since p6 was not routed when it ran, and routed with seven; and the own checks on top t3 with
-partition p4 where a figure says so. Slow-corner slack rests on the macro's typical-only Liberty
+`signoff run --only bench` on the RTL. Layout figures come from runs at eight threads: partition p6,
+routed with four rounds of detailed routing (run record [2026-12-21-band-and-pins](runs/2026-12-21-band-and-pins.rst));
+top t4, built on the views of partition p4 and routed with seven rounds, for its sign-off figures;
+top t6, built on p6's views and routed with the flow's twenty rounds, for its routing figures (run
+record [2026-12-22-top-t6-and-macro-row](runs/2026-12-22-top-t6-and-macro-row.rst)); `make power-ir`
+on p6 and t4; and the own checks on top t3 or t4 with partition p4 where a figure says so. The flow
+scripts of this commit differ from those runs where the run records say so (the top's tie cells and
+its ECO's round count). Slow-corner slack rests on the macro's typical-only Liberty
 derated by 10%, so it is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -36,10 +38,11 @@ derated by 10%, so it is an estimate.
 | Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL on p6, in a run without drc, lvs and the RTL checks: 16 checks pass, clocks now passes (its pending row was removed), power and ir stop on the locked limits' `power.macro_mw = 0.0`, which the command refuses (`tool:` rows); routing, slack and electrical open | `signoff run signoff/ilkn_port.toml` on p6 |
 | Partition setup and hold | met at SS and FF | setup -162.4 ps SS (receive path, unrepaired on routed wires), hold -1.8 ps FF | `signoff run signoff/ilkn_port.toml` on p6 |
 | Partition routing | 0 router markers | 5,416 router markers and 1,300 traced shorts after four rounds (40,903 after the first) | `make route-port PORT_ROUTE_ROUNDS=3` (p6) |
-| Partition static IR drop | 0.5% | not read on p6 (the power run stops on `power.macro_mw = 0.0`); p4 read 1.14% (VSS) with 2.5 mW added to each macro and M5 straps every 5.4 um | `signoff run signoff/ilkn_port.toml` on p6 |
+| Partition static IR drop | 0.5% | 0.748% (VDD) and 0.693% (VSS) at the workload's 87.27 mW, 0.935% and 0.866% at 1.25 times; sign-off's `ir` stops on the locked `power.macro_mw = 0.0` (`tool:` row) | `make power-ir` (p6) |
+| Power at the workload | (no limit; plan estimate 180 mW) | 430.25 mW for the block, 87.27 mW a partition, each macro at its view's power (6.19 mW a buffer macro, 4.50 mW a table) | `make power-ir` (t4 with four partitions of p6) |
 | Partition port-register skew | within 44.4 ps of the mean (plan: 35 ps) | 43.6 ps at SS (p4: 56.3 ps); all registers 125.5 ps | `signoff run signoff/ilkn_port.toml` on p6 |
-| Top global-route overflow | 0 | 751 (t3: 7,222) | `make route-grt-top` (t4) |
-| Top routing | 0 router markers | 916 after seven rounds (38,221 after the first; t3: 50,583 after one) | `make route-top TOP_ROUTE_ROUNDS=6` (t4) |
+| Top global-route overflow | 0 | 751, of which one in the band: 501 on the single tie-low net to every partition's `cfg_addr[1:0]` (each constant pin now gets its own tie cell, not yet run) and 250 on the two trunk branches over the southern partitions (t3: 7,222) | `make route-grt-top` (t6, as t4) |
+| Top routing | 0 router markers | 117 after nineteen of its twenty rounds, whose last had not ended (33,448 after the first; t4: 916 after seven) | `make route-top` (t6) |
 | Top sign-off | SIGNOFF PASS | not finished on t4: run in groups, placement, grid, macros, structure, size, parasitics, corners, clocks, sdc, constrained and exceptions pass; power and ir stop on the locked `power.macro_mw = 0.0` (`tool:` rows), slack and electrical (498 slew pins at SS) open, levels fails on the partition's run; drc 1,113 markers on 190 windows (t3: 43,041), none of them the V6 spacing faults of t3's grid | `signoff run signoff/ilkn_switch.toml --only ...` on t4 |
 | Top setup and hold | met at SS and FF | setup -46.0 ps SS in func (inside the arbiter), +42.3 ps in scan_shift; hold -11.5 ps FF (`p0_tx_ready`) | `signoff run signoff/ilkn_switch.toml --only ...` on t4 |
 | Top static IR drop | 1.9% on the top, 2.4% with the partition | 1.80% on the top's metal at the partitions' pins (VSS), 2.94% with the partition's own 1.14%; sign-off's `ir` reads 9.06%, where its analysis draws each partition's whole current at the middle of its pin shapes (`tool:` row) | `make ir-partition-pins` (t3 with p4) |
@@ -57,23 +60,33 @@ Closed: the RTL of both levels, frozen, with twelve bench runs, coverage and mut
 levels in CI (30 of 30 mutants caught at the top); memory BIST shown to find stuck-at, address and
 coupling faults on RTL and netlists; the four-state simulation; the flow to GDS at both levels as
 make stages, with a routed-database ECO stage at each level; the top's band (global-route overflow
-from 7,222 to 751, and a top that now converges in detailed routing); the top grid's V6 cut pitch (no V6 spacing fault left in t4's deck run);
+from 7,222 to one gcell in the band, and a top that converges in detailed routing); the top grid's V6 cut pitch (no V6 spacing fault left in t4's deck run);
 the own checks (scan shift, flat timing with its proven scan-input exception, flat clocks, SLVT,
 floorplan figures, the top's drop at the partitions, the hand-off views), each seen to fail on its
 negative case; the hand-off views by `make handoff`.
 
 Open, each with its figure in the table above or in `signoff/pending`:
-- Neither level routes clean. The partition's first round leaves about 41,000 router markers and
-  converges slowly (p6: 40,903, 16,863, 14,213 and 5,552 over four rounds in 101 minutes); the wider inner-edge pin pitch did not lower the first round's
-  count. The top converges: 916 markers after seven rounds, where more rounds are the next step.
-- The top has not been rebuilt on a partition with the present pins and grid: t4 uses p4's views.
+- Neither level routes clean. The partition converges slowly (p6: 40,903, 16,863, 14,213 and 5,552
+  markers over four rounds in 101 minutes), and routing on from that database did not converge
+  (9,174 after one more round, 8,031 after four). The markers gather where the middle macros' pins
+  and the middle of the inner-edge pins meet; with the macro row moved north (trial p8) they moved
+  with it, 4,521 after four rounds. The top on p6's views reaches 117 markers after
+  nineteen rounds (t6), but its last rounds take ten to twenty minutes each for a few markers.
+- The top's setup on p6's views misses at the partitions' `tx_ready` inputs (-92.3 ps at global
+  route), because p6's own paths from `tx_ready` were not repaired; the partition's ECO stage skips a
+  database with more than 3,000 markers.
 - No whole `signoff run` of the top has finished on this machine; its checks run in groups with
   `--only` and their own `--out`. Its lvs stays a `tool:` row, last seen running out of memory on
   t3's layout with 6,942 traced shorts, and was not tried again on a layout that is still not clean.
 - Setup and hold misses at both levels wait for a clean route and the ECO stage's repair.
 - The top's sign-off `ir` check draws each partition's whole current at one node (`tool:` row);
-  `make ir-partition-pins` stands in and misses 2.4% by 0.54 points, mostly through the partition's
-  own drop.
+  `make ir-partition-pins` stood in on t3 and p4 and missed 2.4% by 0.54 points, mostly through the
+  partition's own drop. It reads the sign-off `ir` runs, which now stop on the locked macro power,
+  so it cannot run on later layouts.
+- Sign-off's `power` and `ir` stop on the locked `power.macro_mw = 0.0` at both levels (signoff
+  1.6d, `tool:` rows). `make power-ir` stands in with the workload's power and the partition's drop,
+  which misses 0.5% (0.748% on p6). Its worst spot is a cluster of ten BUFx10 repair buffers on the
+  write data toward the macros; spreading them needs a new placement of the partition.
 - Flat register skew and port-register skew miss at the assembled block (insertion now meets
   600 ps on t4); the clock trunk was not replanned.
 - The band's table BIST writes all rows before it reads them, so an address fault that copies
@@ -91,8 +104,8 @@ check, `signoff run --early` on the placed partition and on the synthesized top,
 simulation (`make xcheck`). It takes about 15 minutes on 15 cores.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` at each level and
-then the own checks (`scan-sim-port`, `scan-sim-top`, `xcheck`, `own-checks`, `ir-partition-pins`)
-and `handoff`. It takes hours, and the detailed route's default of 40 rounds at the partition and 20
+then the own checks (`scan-sim-port`, `scan-sim-top`, `xcheck`, `own-checks`, `ir-partition-pins`,
+`power-ir`) and `handoff`. It takes hours, and the detailed route's default of 40 rounds at the partition and 20
 at the top may take longer still. The top's `signoff run` is started with one job
 (`SIGNOFF_TOP_JOBS=1`), since with routing, drc and lvs side by side it outgrew the machine's 47 GB;
 its checks can also run in groups with `--only` and their own `--out`.
@@ -133,7 +146,7 @@ Tools that the project needs, used where they are installed:
 | `model/`, `tb/` | reference model and the self-checking top-level testbench |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis, floorplan, power grid, placement, clock tree, routing, fill, GDS and views scripts, by level |
-| `scripts/` | the floorplan and scan check, and the own checks (scan shift, four-state, flat timing and clocks, SLVT, floorplan figures) |
+| `scripts/` | the floorplan and scan check, and the own checks (scan shift, four-state, flat timing and clocks, SLVT, floorplan figures, drop at the partitions' pins, power and partition drop) |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification ([plan](doc/plan.rst)), [interface](doc/interface.rst), [design review](doc/design_review.rst), [integration notes](doc/integration.rst) |
 | `runs/` | the runs table and a record of each run that decided something |
