@@ -489,6 +489,14 @@ no driving cell on the clock port, because a driving cell there would be
 counted into the model's clock latency and into every clock-to-output arc,
 while your own clock driver is timed at chip level.
 
+The timing models leave out the 5% on-chip derates, which the model writer
+drops. ``make handoff`` compares each view with its routed database and
+prints what the derates would add. At SS they add up to 30.1 ps to a
+setup arc (``tx_ready``), 27.4 ps to a hold arc and 35.5 ps to a
+clock-to-output arc of the partition (p4), and up to 46.4, 37.1 and 59.5 ps at
+the top (t3). Time the block with those margins, or flat from the netlists and
+SPEF as ``make flat-timing`` does.
+
 The kit has one set of wire parasitics for every corner, so the three SPEF
 files of a level carry the same extraction. The macro ``fakeregfile_128x64``
 has a typical Liberty only and no layout in the kit. Its GDS cell is empty,
