@@ -40,16 +40,22 @@ its own (``repair_tie_fanout``, tried on t6's placed database: 16 tie-low and
 Detailed routing converged faster than t4's (router's count after each
 round):
 
-=============== ======= ======= ======= ======= ======= ======= =======
-Round           0       1       3       6       9       12      17
-=============== ======= ======= ======= ======= ======= ======= =======
-t4 on p4        34,621  12,889  3,268   916     n/r     n/r     n/r
-t6 on p6        33,448  11,981  2,398   505     214     134     187
-=============== ======= ======= ======= ======= ======= ======= =======
+=============== ======= ======= ======= ======= ======= ======= ======= =======
+Round           0       1       3       6       9       12      17      19
+=============== ======= ======= ======= ======= ======= ======= ======= =======
+t4 on p4        34,621  12,889  3,268   916     n/r     n/r     n/r     n/r
+t6 on p6        33,448  11,981  2,398   505     214     134     187     98
+=============== ======= ======= ======= ======= ======= ======= ======= =======
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 20th guides tiles iteration.
+       Completing 100% with 74 violations.
+   route: 74 violations after detailed routing
 
 From the ninth round on, each round took six to twenty minutes for a few
 markers, most of it in one worker (one core busy): t6's route ran for more
-than three hours at the flow's 20 rounds. The ECO's route therefore has a
+than four hours at the flow's 20 rounds. The ECO's route therefore has a
 bound of its own, eight rounds (``TOP_ECO_ROUNDS``).
 
 Setup at the global route after the tree is -92.3 ps at SS, where t4 had
@@ -70,11 +76,9 @@ repaired: its ECO stage passed the routed database on at 5,552 markers
 (``ilkn_port:slack``, -33.4 ps at TT on that path). The top cannot
 recover that inside its 400 ps pin budget. It needs the partition's ECO.
 
-The twentieth round then ran for more than 30 minutes at 70% of its
-area with 107 markers, most of it on one core, and had not ended when this
-record was closed. t6 therefore has no ECO, final database or sign-off run
-here, and its figures are those of the router's nineteenth round (117
-markers) and of the global route.
+The route ended at 74 markers after 4 hours 13 minutes, too late for the
+ECO, final database and sign-off run of t6 to be part of this record. Its
+figures are those of the route and of the global route.
 
 Partition: routing on from p6's routed database
 -----------------------------------------------

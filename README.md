@@ -42,7 +42,7 @@ derated by 10%, so it is an estimate.
 | Power at the workload | (no limit; plan estimate 180 mW) | 430.25 mW for the block, 87.27 mW a partition, each macro at its view's power (6.19 mW a buffer macro, 4.50 mW a table) | `make power-ir` (t4 with four partitions of p6) |
 | Partition port-register skew | within 44.4 ps of the mean (plan: 35 ps) | 43.6 ps at SS (p4: 56.3 ps); all registers 125.5 ps | `signoff run signoff/ilkn_port.toml` on p6 |
 | Top global-route overflow | 0 | 751, of which one in the band: 501 on the single tie-low net to every partition's `cfg_addr[1:0]` (each constant pin now gets its own tie cell, not yet run) and 250 on the two trunk branches over the southern partitions (t3: 7,222) | `make route-grt-top` (t6, as t4) |
-| Top routing | 0 router markers | 117 after nineteen of its twenty rounds, whose last had not ended (33,448 after the first; t4: 916 after seven) | `make route-top` (t6) |
+| Top routing | 0 router markers | 74 after the flow's twenty rounds (33,448 after the first, 505 after seven; t4: 916 after seven) | `make route-top` (t6) |
 | Top sign-off | SIGNOFF PASS | not finished on t4: run in groups, placement, grid, macros, structure, size, parasitics, corners, clocks, sdc, constrained and exceptions pass; power and ir stop on the locked `power.macro_mw = 0.0` (`tool:` rows), slack and electrical (498 slew pins at SS) open, levels fails on the partition's run; drc 1,113 markers on 190 windows (t3: 43,041), none of them the V6 spacing faults of t3's grid | `signoff run signoff/ilkn_switch.toml --only ...` on t4 |
 | Top setup and hold | met at SS and FF | setup -46.0 ps SS in func (inside the arbiter), +42.3 ps in scan_shift; hold -11.5 ps FF (`p0_tx_ready`) | `signoff run signoff/ilkn_switch.toml --only ...` on t4 |
 | Top static IR drop | 1.9% on the top, 2.4% with the partition | 1.80% on the top's metal at the partitions' pins (VSS), 2.94% with the partition's own 1.14%; sign-off's `ir` reads 9.06%, where its analysis draws each partition's whole current at the middle of its pin shapes (`tool:` row) | `make ir-partition-pins` (t3 with p4) |
@@ -70,8 +70,8 @@ Open, each with its figure in the table above or in `signoff/pending`:
   markers over four rounds in 101 minutes), and routing on from that database did not converge
   (9,174 after one more round, 8,031 after four). The markers gather where the middle macros' pins
   and the middle of the inner-edge pins meet; with the macro row moved north (trial p8) they moved
-  with it, 4,521 after four rounds. The top on p6's views reaches 117 markers after
-  nineteen rounds (t6), but its last rounds take ten to twenty minutes each for a few markers.
+  with it, 4,521 after four rounds. The top on p6's views reaches 74 markers after
+  twenty rounds (t6), but its last rounds take ten to twenty minutes each for a few markers.
 - The top's setup on p6's views misses at the partitions' `tx_ready` inputs (-92.3 ps at global
   route), because p6's own paths from `tx_ready` were not repaired; the partition's ECO stage skips a
   database with more than 3,000 markers.
