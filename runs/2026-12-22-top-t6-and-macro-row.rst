@@ -78,7 +78,9 @@ recover that inside its 400 ps pin budget. It needs the partition's ECO.
 
 The route ended at 74 markers after 4 hours 13 minutes, too late for the
 ECO, final database and sign-off run of t6 to be part of this record. Its
-figures are those of the route and of the global route.
+figures are those of the route and of the global route. On the routed
+wires the flow's timer reads setup -104.8 ps at SS (TNS -4,446 ps) and hold
+-8.0 ps at FF, before any ECO.
 
 Partition: routing on from p6's routed database
 -----------------------------------------------

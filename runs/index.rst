@@ -63,7 +63,7 @@ Date       Level       Stage          WNS (ps) TNS (ps)  Hold  Overflow  DRC    
 2026-12-21 ilkn_port   detailed route n/r      n/r       n/r   n/r       8,031  8,914        `t6 and macro row <2026-12-22-top-t6-and-macro-row.rst>`_ (p6 routed on, stopped)
 2026-12-21 ilkn_port   global route   -31.0    -72       -16.9 74        n/r    8,901        `t6 and macro row <2026-12-22-top-t6-and-macro-row.rst>`_ (trial p8, macros north)
 2026-12-22 ilkn_port   detailed route n/r      n/r       n/r   n/r       4,521  8,901        `t6 and macro row <2026-12-22-top-t6-and-macro-row.rst>`_ (trial p8, four rounds)
-2026-12-22 ilkn_switch detailed route n/r      n/r       n/r   n/r       74     65,876       `t6 and macro row <2026-12-22-top-t6-and-macro-row.rst>`_ (t6, twenty rounds)
+2026-12-22 ilkn_switch detailed route -104.8   -4,446    -8.0  n/r       74     65,876       `t6 and macro row <2026-12-22-top-t6-and-macro-row.rst>`_ (t6, twenty rounds)
 ========== =========== ============== ======== ========= ===== ========= ====== ============ ==========================
 
 n/r: not reached at that stage (hold is judged after the clock tree, DRC
