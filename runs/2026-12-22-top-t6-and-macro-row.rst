@@ -78,7 +78,9 @@ recover that inside its 400 ps pin budget. It needs the partition's ECO.
 
 The route ended at 74 markers after 4 hours 13 minutes, too late for the
 ECO, final database and sign-off run of t6 to be part of this record. Its
-figures are those of the route and of the global route. On the routed
+figures are those of the route and of the global route. Its routed layout
+is ``pictures/ilkn_switch_route.png``, where the trunk branches and the
+tie-low net show as vertical M7 wires over the partitions. On the routed
 wires the flow's timer reads setup -104.8 ps at SS (TNS -4,446 ps) and hold
 -8.0 ps at FF, before any ECO.
 
@@ -172,7 +174,8 @@ they serve meets the middle of the inner-edge pin group. The macro row's
 height was not the cause; the pins that all face one place are. The next
 floorplan to try turns the middle macros' pins away from the centre, or
 spreads the inner-edge pins that those slices serve. p8 was not taken further
-than its route and is not in the flow.
+than its route and is not in the flow. Its routed layout is
+``pictures/ilkn_port_route_p8.png``.
 
 Own power and drop check
 ------------------------
