@@ -62,8 +62,8 @@ coupling faults on RTL and netlists; the four-state simulation; the flow to GDS 
 make stages, with a routed-database ECO stage at each level; the top's band (global-route overflow
 from 7,222 to one gcell in the band, and a top that converges in detailed routing); the top grid's V6 cut pitch (no V6 spacing fault left in t4's deck run);
 the own checks (scan shift, flat timing with its proven scan-input exception, flat clocks, SLVT,
-floorplan figures, the top's drop at the partitions, the hand-off views), each seen to fail on its
-negative case; the hand-off views by `make handoff`.
+floorplan figures, the top's drop at the partitions, the hand-off views, power and the partition's
+drop under the workload), each seen to fail on its negative case; the hand-off views by `make handoff`.
 
 Open, each with its figure in the table above or in `signoff/pending`:
 - Neither level routes clean. The partition converges slowly (p6: 40,903, 16,863, 14,213 and 5,552
@@ -106,7 +106,7 @@ simulation (`make xcheck`). It takes about 15 minutes on 15 cores.
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` at each level and
 then the own checks (`scan-sim-port`, `scan-sim-top`, `xcheck`, `own-checks`, `ir-partition-pins`,
 `power-ir`) and `handoff`. It takes hours, and the detailed route's default of 40 rounds at the partition and 20
-at the top may take longer still. The top's `signoff run` is started with one job
+at the top (8 in the top's ECO) may take longer still. The top's `signoff run` is started with one job
 (`SIGNOFF_TOP_JOBS=1`), since with routing, drc and lvs side by side it outgrew the machine's 47 GB;
 its checks can also run in groups with `--only` and their own `--out`.
 
