@@ -90,6 +90,13 @@ foreach name [dict keys $marked] {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco: took the wires off [dict size $marked] nets named by router markers"
+
+# Route the changed nets on the partition's layers and with the capacity reserves of its global
+# route stage, as the top's ECO does
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+foreach {layer adjustment} $grt_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental
 allow_slvt 0
 repair_design
@@ -102,7 +109,6 @@ check_placement -verbose
 # Route what the repair touched
 unroute_changed_nets $snapshot
 global_route -end_incremental -allow_congestion
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 detailed_route_on_routed $build/5_3_eco.log -output_drc $build/5_3_eco_drc.rpt -droute_end_iter 20 -verbose 1
 
 set violations 0

@@ -96,14 +96,20 @@ foreach name [dict keys $marked] {
 }
 puts "eco: took the wires off [dict size $marked] nets named by router markers"
 
-# Repair slew and load, then setup and hold, with routed parasitics. The routed band nets ran past
-# the slew limit that the global route's estimate had met (t4: 498 pins at SS). If the repair still
-# stops on a net that the global router cannot rebuild, the stage passes the routed database on
-# unrepaired and says so.
+# Repair setup and hold with routed parasitics, and route the changed nets with the capacity
+# reserves of the global route stage. repair_design is left out: on a routed database it warns that
+# it has no parasitic estimate and uses wire-load models (EST-0027). On t6 it added 204 buffers, 582
+# nets were routed again, and some of them went round the northern partitions through the die's
+# margin (net8885 from 28.8 to 72.1 fF and 2.9 to 15.7 kOhm), so setup fell from -104.8 to -1069.8 ps
+# at SS. Without it and with the reserves (t6e, both changed at once), 229 nets were routed again and
+# setup held at -104.3 ps. If the repair stops on a net that the global router cannot rebuild, the
+# stage passes the routed database on unrepaired and says so.
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental
 if {[catch {
-    repair_design
     repair_timing -setup -setup_margin 0 -repair_tns 100
     repair_hold $eco_hold_margin
 } message]} {
