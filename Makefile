@@ -13,7 +13,7 @@ RTL := $(call rtl_files,design.json)
 PORT_RTL := $(call rtl_files,designs/ilkn_port.json)
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth-port floorplan-port place-global-port place-port views-port \
+.PHONY: FORCE partition-traffic synth-port floorplan-port place-global-port place-port views-port \
 	synth-top floorplan-top place-top grt-top check-floorplan pictures pictures-routed ir-maps ci-flow clean-flow
 
 # Yosys keeps merged Liberty files in a cache under TMPDIR, shared by every run on the machine, and
@@ -153,6 +153,13 @@ pictures-routed: $(PORT)/6_final.odb $(TOP)/6_final.odb
 	$(call run,pictures ilkn_switch routed,PICTURE_LEVEL=ilkn_switch PICTURE_DB=$(TOP)/6_final.odb PICTURE_STAGE=route \
 	  PICTURE_DIR=$(BUILD)/pictures QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/lib/pictures.tcl,$(TOP)/pictures_routed.log)
 	@ls $(BUILD)/pictures/*_route.png
+
+# Nets across the partition's cut lines, utilization and hold buffers per bin (floorplan run records)
+TRAFFIC_DB ?= $(PORT)/5_1_grt.odb
+partition-traffic: $(TRAFFIC_DB)
+	@TRAFFIC_DB=$(TRAFFIC_DB) $(OPENROAD) scripts/partition_traffic.tcl > $(BUILD)/partition_traffic.log 2>&1 \
+	  || { tail -5 $(BUILD)/partition_traffic.log; echo "partition-traffic: FAILED"; exit 1; }
+	@grep -v -E "^(OpenROAD|This program|Features|Components|\[INFO ORD)" $(BUILD)/partition_traffic.log
 
 # Static IR drop maps from each level's sign-off run (make signoff-port signoff-top first), at TT's 0.7 V
 ir-maps:
