@@ -502,12 +502,24 @@ Inner edge                      790   Middle of the south edge, about 152 um,
                                       with ``clk_core`` at its centre
 =============================== ===== ========================================
 
-The eight macros stand upright in one row across the middle, bank 0 west of
-the centre line (MY) and bank 1 east of it (R0), with all pin edges facing
-the centre. Each has a routing channel on its pin edge and a placement
-keep-out around it. Receive and transmit logic lies between the macros and
-the outer edge, and the read engine and the band interfaces lie between the
-macros and the inner edge.
+The eight macros stand upright in one row along the outer (north) edge, in
+pairs by slice: bank 0's slice k (MY) west of bank 1's slice k (R0), so that
+the two pin edges of a pair face each other across one channel. A slice holds
+the same 64 bits of the 256-bit word in both banks, so each bit's read select
+between the banks and its write fan-out to both stay inside its pair's
+channel. Each macro has a routing channel on its pin edge and a placement
+keep-out around it. The receive and transmit pins reach the logic between the
+macros on M5, and the read engine, the queues and the band interfaces lie
+between the macro row and the inner edge.
+
+The row was first drawn across the middle with bank 0 west of the centre line
+and bank 1 east, all pin edges facing the centre (p4 to p6). Every read select
+and write bit then joined a macro in each half: at global route 192 read-data
+and 172 write-data nets reached 15 um or more past both sides of the centre
+line, and the router's markers gathered where those nets met the macros' pin
+edges. With the pairs (p9) no macro data net does so, and 32 buffered write
+nets do (``make partition-traffic``, run record
+``2026-12-22-partition-p9-and-top-eco``).
 
 Band
 ~~~~

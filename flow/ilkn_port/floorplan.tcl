@@ -44,22 +44,24 @@ make_kit_tracks
 odb::dbDoubleProperty_create $block flow_cell_area $cell_area
 odb::dbDoubleProperty_create $block flow_macro_area $macro_area
 
-# Stand the macros upright in one row, bank 0 west of the centre line and bank 1 east, pins facing the centre
-set slot [expr {$width / 2 / 4}]
+# Stand the macros upright in one row along the north edge, in pairs by slice: bank 0's slice k west
+# of bank 1's, the pair's pin edges facing each other across one channel. Each bit's read select and
+# write fan-out then stay inside its pair's channel. With bank 0 west and bank 1 east (p6), every read
+# select and write bit spanned the two halves, and those nets were the most of the long ones across
+# the centre line (192 read and 172 write nets reaching 15 um past both sides of it at global route,
+# make partition-traffic).
+# Centred, the row split the logic into two strips of 19 um, and the south one, under the 790
+# inner-edge pins, took most of the router's markers (p6).
+set slot [expr {$width / 8}]
 set macro_width [ord::dbu_to_microns [[[lindex $macros 0] getMaster] getWidth]]
 set macro_height [ord::dbu_to_microns [[[lindex $macros 0] getMaster] getHeight]]
-set macro_y [expr {round(($height - $macro_height) / 2 / 0.27) * 0.27}]
+set macro_y [expr {floor(($height - $core_margin - $macro_height) / 0.27) * 0.27}]
 foreach inst $macros {
     set name [$inst getName]
     if {![regexp {u_bank([01])_\D*(\d)} $name -> bank slice]} { error "floorplan: macro $name is in no bank" }
-    set centre [expr {$slot * ($slice + 0.5)}]
-    if {$bank == 0} {
-        set x [expr {$centre - $macro_width / 2}]
-        set orientation MY
-    } else {
-        set x [expr {$width - $centre - $macro_width / 2}]
-        set orientation R0
-    }
+    set centre [expr {$slot * (2 * $slice + $bank + 0.5)}]
+    set x [expr {$centre - $macro_width / 2}]
+    set orientation [expr {$bank == 0 ? "MY" : "R0"}]
     set x [expr {round($x / 0.054) * 0.054}]
     place_macro -macro_name $name -location [list $x $macro_y] -orientation $orientation
     puts [format "floorplan: %s at %.3f %.3f %s" $name $x $macro_y $orientation]
