@@ -49,11 +49,13 @@ $(PORT)/5_2_route.odb: $(PORT)/5_2_route.hash $(PORT)/5_1_grt.odb
 	@sed 's/^/route-port: /' $(PORT)/5_2_route.rpt
 
 # Timing repair on the routed database
+# PORT_ECO=off passes the routed database on unrepaired
+PORT_ECO ?= on
 $(PORT)/5_3_eco.hash: FORCE
-	$(call hash,$(PORT_BACKEND) flow/lib/droute.tcl flow/ilkn_port/eco.tcl $(PORT_SDC),$(THREADS))
+	$(call hash,$(PORT_BACKEND) flow/lib/droute.tcl flow/ilkn_port/eco.tcl $(PORT_SDC),$(THREADS) $(PORT_ECO))
 
 $(PORT)/5_3_eco.odb: $(PORT)/5_3_eco.hash $(PORT)/5_2_route.odb
-	$(call run,eco-port,FLOW_BUILD=$(PORT) $(OPENROAD) flow/ilkn_port/eco.tcl,$(PORT)/5_3_eco.log)
+	$(call run,eco-port,FLOW_BUILD=$(PORT) FLOW_ECO=$(PORT_ECO) $(OPENROAD) flow/ilkn_port/eco.tcl,$(PORT)/5_3_eco.log)
 	@grep -E "^eco:" $(PORT)/5_3_eco.log | sed 's/^/eco-port: /'
 
 eco-port: $(PORT)/5_3_eco.odb

@@ -46,6 +46,14 @@ proc unroute_changed_nets {snapshot} {
 
 read_db $build/5_2_route.odb
 
+# PORT_ECO=off passes the routed database on unrepaired and says so. On p9 the repair's route
+# reported 2.4 million markers in its first round (open), and the routed database went on without it.
+if {$::env(FLOW_ECO) eq "off"} {
+    puts "eco: not run, switched off (PORT_ECO=off)"
+    write_db $build/5_3_eco.odb
+    exit
+}
+
 # Repair needs a routed database whose nets all connect, so the nets that router markers name are
 # routed again with the repaired ones. Above this many markers the stage passes the routed database
 # on unrepaired and says so in its log.

@@ -101,9 +101,9 @@ puts "eco: took the wires off [dict size $marked] nets named by router markers"
 # it has no parasitic estimate and uses wire-load models (EST-0027). On t6 it added 204 buffers, 582
 # nets were routed again, and some of them went round the northern partitions through the die's
 # margin (net8885 from 28.8 to 72.1 fF and 2.9 to 15.7 kOhm), so setup fell from -104.8 to -1069.8 ps
-# at SS. Without it and with the reserves (t6e, both changed at once), 229 nets were routed again and
-# setup held at -104.3 ps. If the repair stops on a net that the global router cannot rebuild, the
-# stage passes the routed database on unrepaired and says so.
+# at SS. Without it and with the reserves (t6e), 229 nets were routed again and setup held at
+# -104.3 ps; with it and the reserves (t6f), the result was t6's again. If the repair stops on a net
+# that the global router cannot rebuild, the stage passes the routed database on unrepaired and says so.
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
