@@ -100,11 +100,16 @@ scan_stitch clk_core {{scan_in[16] scan_out[16]} {scan_in[17] scan_out[17]} {sca
 scan_stitch clk_fabric {{scan_in[19] scan_out[19]}} {*first_stage*} 5.4
 detailed_placement
 
-# Buffer the ports and repair slew and load with LVT cells
+# Buffer the ports and repair slew and load with LVT cells. The test ports are freed from their case
+# analysis meanwhile: held at 0, test_mode was skipped by both, and its one net into the four
+# partitions read 871 ps of slew at SS in sign-off against the 320 ps limit (t6e).
 estimate_parasitics -placement
 allow_slvt 0
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
 buffer_ports -inputs -outputs
 repair_design
+set_case_analysis 0 $test_ports
 detailed_placement
 
 # Repair setup, with SLVT allowed where a path needs it
