@@ -4,11 +4,14 @@ source flow/ilkn_port/setup.tcl
 source flow/lib/backend.tcl
 source flow/lib/droute.tcl
 
-# Extract the routed wires with the platform's rules and read them for every corner
-proc extract_for_corners {spef_file corners} {
-    global platform
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef_file
+# Extract the routed wires with the platform's rules in a session of its own, and read them for
+# every corner. Extracting in this session dropped the router's patches, and the ECO's route then
+# reported 2.4 million markers in its first round on p9.
+proc extract_for_corners {db spef_file corners} {
+    set ::env(FLOW_EXTRACT_DB) $db
+    set ::env(FLOW_EXTRACT_SPEF) $spef_file
+    exec openroad -no_init -threads $::env(THREADS) -exit flow/ilkn_port/extract.tcl >@ stdout 2>@ stderr
+    if {![file exists $spef_file]} { error "eco: the extraction wrote no $spef_file" }
     foreach corner $corners {
         read_spef -corner $corner $spef_file
     }
@@ -73,7 +76,8 @@ set_kit_dont_use
 read_mode_sdc_after_tree $level func
 
 # Time on extracted wires
-extract_for_corners $build/5_3_eco_before.spef {slow fast}
+file delete -force $build/5_3_eco_before.spef
+extract_for_corners $build/5_2_route.odb $build/5_3_eco_before.spef {slow fast}
 report_corners $build/5_3_eco_before.rpt {slow fast}
 
 # Repair slew and load on the extracted wires first (the routed write-data nets into the macros ran
