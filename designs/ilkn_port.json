@@ -59,7 +59,7 @@
       "+test=flowctl",
       "+test=config",
       "+test=resets",
-      "+test=bist +mem_fault=u_port2.u_buffer.u_bank1_slice3:stuck0:37:12 +mem_fault2=u_fc_table5:alias:100:20 +mem_fault_end_ns=9000 +bist_expect=420",
+      "+test=bist +mem_fault=u_port2.u_bank1_slice3:stuck0:37:12 +mem_fault2=u_fc_table5:alias:100:20 +mem_fault_end_ns=9000 +bist_expect=420",
       "+test=starve",
       "+test=rate"
     ],

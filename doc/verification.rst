@@ -16,10 +16,16 @@ Memory faults
 
 The project's own macro model, ``rtl/common/fakeregfile_128x64.sv``, can hold
 faults for the BIST runs. A fault is given by a plusarg and applies to every
-macro whose instance path contains the named path, so it can name one table
-(``u_fc_table5``) or one buffer macro of one partition
-(``u_port2.u_buffer.u_bank1_slice3``). The same names work in the netlists,
-where the macro's name is an escaped identifier.
+macro whose instance path holds the named path's names in order, each a whole
+name, so it can name one table (``u_fc_table5``) or one buffer macro of one
+partition (``u_port2.u_buffer.u_bank1_slice3`` or ``u_port2.u_bank1_slice3``).
+The netlists name the macro with an escaped identifier, whose backslash and
+space are dropped before the comparison. Sign-off's netlist simulation also
+puts a level of its own (``signoff_place``) inside each partition and renames
+the flattened netlist's instances (``u_buffer`` becomes ``u_u_buffer``), so
+the bench's sign-off run names the buffer macro by partition and slice alone
+(``u_port2.u_bank1_slice3``), which holds in the RTL and in both netlist
+simulations.
 
 =========================== ============================================================
 Plusarg                     Meaning

@@ -57,20 +57,40 @@ module fakeregfile_128x64 (
   // Take the faults whose path names this instance, from +mem_fault and +mem_fault2 given as
   // PATH:stuck0:ROW:BIT, PATH:stuck1:ROW:BIT, PATH:alias:ROW:OTHER or PATH:coupling:ROW:BIT:OTHER.
   // Netlists name the macro with an escaped identifier, so backslashes and spaces are dropped from
-  // the instance path before it is compared.
+  // the instance path before it is compared. PATH names this instance when its dot-separated names
+  // appear in the instance path in order, each a whole name. Sign-off's netlist simulation puts a
+  // level of its own (signoff_place) between a partition and its contents and renames the flattened
+  // netlist's instances (u_buffer becomes u_u_buffer), so a contiguous match missed the partition's
+  // macros there; the bench's sign-off run names a buffer macro by partition and slice alone
+  // (u_port2.u_bank1_slice3), which matches the RTL and both netlist simulations.
   string raw_path = $sformatf("%m");
   string instance_path;
 
-  function automatic bit names_instance(string pattern);
-    int last;
-    last = instance_path.len() - pattern.len();
-    for (int start = 0; start <= last; start++) begin
-      if (instance_path.substr(start, start + pattern.len() - 1) == pattern &&
-          (start + pattern.len() == instance_path.len() || instance_path[start + pattern.len()] == ".")) begin
-        return 1'b1;
+  function automatic void split_names(string text, ref string names [$]);
+    int first;
+    names.delete();
+    first = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text[index] == ".") begin
+        names.push_back(text.substr(first, index - 1));
+        first = index + 1;
       end
     end
-    return 1'b0;
+  endfunction
+
+  function automatic bit names_instance(string pattern);
+    string wanted [$];
+    string names [$];
+    int found;
+    split_names(pattern, wanted);
+    split_names(instance_path, names);
+    found = 0;
+    foreach (names[index]) begin
+      if (found < wanted.size() && names[index] == wanted[found]) begin
+        found++;
+      end
+    end
+    return found == wanted.size();
   endfunction
 
   task automatic take_fault(string text);
