@@ -719,4 +719,11 @@ Commit       Change and reason
              starts, and these assertions fired at time 0, failing all 24
              items (run record ``2026-12-21-top-final-and-signoff``).
              Simulation only; synthesis ignores assertions.
+``3468ea6``  The project's macro model matches a fault's path by its names in
+             order, and the bench's sign-off BIST run names the buffer macro
+             by partition and slice. Reason: the partition's ``gatesim``
+             never injected that fault into sign-off's renamed netlist and
+             missed the BIST run (run record
+             ``2026-12-22-partition-p9-and-top-eco``). Simulation model and
+             bench plusargs only; no synthesized file changed.
 ============ ================================================================

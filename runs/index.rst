@@ -64,6 +64,13 @@ Date       Level       Stage          WNS (ps) TNS (ps)  Hold  Overflow  DRC    
 2026-12-21 ilkn_port   global route   -31.0    -72       -16.9 74        n/r    8,901        `t6 and macro row <2026-12-22-top-t6-and-macro-row.rst>`_ (trial p8, macros north)
 2026-12-22 ilkn_port   detailed route n/r      n/r       n/r   n/r       4,521  8,901        `t6 and macro row <2026-12-22-top-t6-and-macro-row.rst>`_ (trial p8, four rounds)
 2026-12-22 ilkn_switch detailed route -104.8   -4,446    -8.0  n/r       74     65,876       `t6 and macro row <2026-12-22-top-t6-and-macro-row.rst>`_ (t6, twenty rounds)
+2026-12-22 ilkn_port   global route   -54.4    -269      +5.1  81        n/r    8,937        `p9 and top ECO <2026-12-22-partition-p9-and-top-eco.rst>`_ (p9, pairs by slice)
+2026-12-22 ilkn_port   detailed route n/r      n/r       n/r   n/r       659    8,937        `p9 and top ECO <2026-12-22-partition-p9-and-top-eco.rst>`_ (p9, ten rounds)
+2026-12-22 ilkn_port   final          -102.4   -6,109    -28.4 n/r       659    8,937        `p9 and top ECO <2026-12-22-partition-p9-and-top-eco.rst>`_ (p9, no ECO)
+2026-12-22 ilkn_port   sign-off       -102.4   n/r       -28.4 n/r       26     n/r          `p9 and top ECO <2026-12-22-partition-p9-and-top-eco.rst>`_ (p9, whole run)
+2026-12-22 ilkn_switch final          -1069.8  -111,381  +3.3  n/r       68     65,892       `p9 and top ECO <2026-12-22-partition-p9-and-top-eco.rst>`_ (t6, ECO with repair_design)
+2026-12-22 ilkn_switch final          -104.3   -10,130   +2.9  n/r       88     65,877       `p9 and top ECO <2026-12-22-partition-p9-and-top-eco.rst>`_ (t6e, ECO without it)
+2026-12-22 ilkn_switch sign-off       -91.2    n/r       met   n/r       n/r    n/r          `p9 and top ECO <2026-12-22-partition-p9-and-top-eco.rst>`_ (t6e, slack, electrical, clocks)
 ========== =========== ============== ======== ========= ===== ========= ====== ============ ==========================
 
 n/r: not reached at that stage (hold is judged after the clock tree, DRC

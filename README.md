@@ -12,21 +12,23 @@ calendar tables in the band.
 
 ![Routed top level (t6): four partitions around the band, calendar tables at its ends](runs/pictures/ilkn_switch_route.png)
 
-![Routed partition ilkn_port: eight buffer macros in a row across the middle](runs/pictures/ilkn_port_route.png)
+![Routed partition ilkn_port (p9): eight buffer macros along the north edge, paired by slice](runs/pictures/ilkn_port_route_p9.png)
 
 ## Targets and results
 
 The design is not signed off. The RTL is frozen at commit `877c63a` (see [doc/plan.rst](doc/plan.rst),
 section RTL freeze, which lists the later changes, to simulation-only code). Bench figures come from
-`signoff run --only bench` on the RTL. Layout figures come from runs at eight threads: partition p6,
-routed with four rounds of detailed routing (run record [2026-12-21-band-and-pins](runs/2026-12-21-band-and-pins.rst));
-top t4, built on the views of partition p4 and routed with seven rounds, for its sign-off figures;
-top t6, built on p6's views and routed with the flow's twenty rounds, for its routing figures (run
-record [2026-12-22-top-t6-and-macro-row](runs/2026-12-22-top-t6-and-macro-row.rst)); `make power-ir`
-on p6 and t4; and the own checks on top t3 or t4 with partition p4 where a figure says so. The flow
-scripts of this commit differ from those runs where the run records say so (the top's tie cells and
-its ECO's round count). Slow-corner slack rests on the macro's typical-only Liberty
-derated by 10%, so it is an estimate.
+`signoff run --only bench` on the RTL. Layout figures come from runs at eight threads: partition p9,
+with its macros paired by slice along the north edge, routed with ten rounds of detailed routing and
+no ECO (`PORT_ECO=off`; run record [2026-12-22-partition-p9-and-top-eco](runs/2026-12-22-partition-p9-and-top-eco.rst));
+top t6, built on the views of the earlier partition p6 and routed with the flow's twenty rounds
+(run record [2026-12-22-top-t6-and-macro-row](runs/2026-12-22-top-t6-and-macro-row.rst)), and its
+ECO pass t6e, for the top's routing, timing and clock figures; top t4 on partition p4's views for the
+other top sign-off figures; `make power-ir` on p9 and, for the block, on t4 with four partitions of
+p6; and the own checks on top t3 or t4 with partition p4 where a figure says so. The flow scripts of
+this commit differ from those runs where the run records say so (the top's tie cells and test-port
+buffers, which no routed top has yet, and the partition's ECO extraction). Slow-corner slack rests on
+the macro's typical-only Liberty derated by 10%, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -35,16 +37,16 @@ derated by 10%, so it is an estimate.
 | Output rate with `tx_ready` high two cycles in three | at least 60% of cycles | 66.67% | bench `test=rate` |
 | Coverage of lines and branches | at least 90% at each level | 99.4% and 99.4% partition, 99.1% and 98.8% top | `signoff run --only coverage` |
 | Memory BIST over all 40 macros | passes, and fails on a faulty macro | passes on RTL and both synthesized netlists; fails with the right status on a faulty buffer macro and a faulty table | bench `test=bist`, `make bench-faults bench-netlist` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL on p6, in a run without drc, lvs and the RTL checks: 16 checks pass, clocks now passes (its pending row was removed), power and ir stop on the locked limits' `power.macro_mw = 0.0`, which the command refuses (`tool:` rows); routing, slack and electrical open | `signoff run signoff/ilkn_port.toml` on p6 |
-| Partition setup and hold | met at SS and FF | setup -162.4 ps SS (receive path, unrepaired on routed wires), hold -1.8 ps FF | `signoff run signoff/ilkn_port.toml` on p6 |
-| Partition routing | 0 router markers | 5,416 router markers and 1,300 traced shorts after four rounds (40,903 after the first) | `make route-port PORT_ROUTE_ROUNDS=3` (p6) |
-| Partition static IR drop | 0.5% | 0.748% (VDD) and 0.693% (VSS) at the workload's 87.27 mW, 0.935% and 0.866% at 1.25 times; sign-off's `ir` stops on the locked `power.macro_mw = 0.0` (`tool:` row) | `make power-ir` (p6) |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL on p9, whole run: 19 checks pass (among them bench, coverage, mutants, equiv, rtl, structure, placement, grid, macros, clocks, sdc, corners, goals); gatesim missed the BIST fault run on the partition netlists, since the bench's fault name did not reach sign-off's netlist names (with the fault named by partition and slice, gatesim alone then passed 24 of 24); routing, drc, lvs, slack and electrical open; power and ir stop on the locked `power.macro_mw = 0.0` (`tool:` rows) | `signoff run signoff/ilkn_port.toml` on p9 |
+| Partition setup and hold | met at SS and FF | setup -102.4 ps SS (`u_bist.bist_active` into the slice-3 macros), hold -28.4 ps FF (scan inputs of the remap entries), 425 slew pins at SS: p9 has no ECO repair, since the ECO's route failed (open) | `signoff run signoff/ilkn_port.toml` on p9 |
+| Partition routing | 0 router markers | 659 router markers after ten rounds in 2 h 21 min, 17.3 GB peak (29,028 after the first; p6: 5,552 after four); sign-off traces 58 shorts, and its deck finds 26 markers in judged rules on the 36 windows that it ran | `make route-port PORT_ROUTE_ROUNDS=9` (p9) |
+| Partition static IR drop | 0.5% | 0.629% (VDD) and 0.507% (VSS) at the workload's 86.66 mW, 0.787% and 0.634% at 1.25 times (p6: 0.748% and 0.693%); sign-off's `ir` stops on the locked `power.macro_mw = 0.0` (`tool:` row) | `make power-ir` (p9) |
 | Power at the workload | (no limit; plan estimate 180 mW) | 430.25 mW for the block, 87.27 mW a partition, each macro at its view's power (6.19 mW a buffer macro, 4.50 mW a table) | `make power-ir` (t4 with four partitions of p6) |
-| Partition port-register skew | within 44.4 ps of the mean (plan: 35 ps) | 43.6 ps at SS (p4: 56.3 ps); all registers 125.5 ps | `signoff run signoff/ilkn_port.toml` on p6 |
+| Partition port-register skew | within 44.4 ps of the mean (plan: 35 ps) | -28.4 to +35.5 ps about the mean at SS on the final database (p6: +43.6 ps); sign-off's clocks check passes | flow report and `signoff run` on p9 |
 | Top global-route overflow | 0 | 751, of which one in the band: 501 on the single tie-low net to every partition's `cfg_addr[1:0]` (each constant pin now gets its own tie cell, not yet run) and 250 on the two trunk branches over the southern partitions (t3: 7,222) | `make route-grt-top` (t6, as t4) |
-| Top routing | 0 router markers | 74 after the flow's twenty rounds (33,448 after the first, 505 after seven; t4: 916 after seven) | `make route-top` (t6) |
-| Top sign-off | SIGNOFF PASS | not finished on t4: run in groups, placement, grid, macros, structure, size, parasitics, corners, clocks, sdc, constrained and exceptions pass; power and ir stop on the locked `power.macro_mw = 0.0` (`tool:` rows), slack and electrical (498 slew pins at SS) open, levels fails on the partition's run; drc 1,113 markers on 190 windows (t3: 43,041), none of them the V6 spacing faults of t3's grid | `signoff run signoff/ilkn_switch.toml --only ...` on t4 |
-| Top setup and hold | met at SS and FF | setup -46.0 ps SS in func (inside the arbiter), +42.3 ps in scan_shift; hold -11.5 ps FF (`p0_tx_ready`) | `signoff run signoff/ilkn_switch.toml --only ...` on t4 |
+| Top routing | 0 router markers | 74 after the flow's twenty rounds (33,448 after the first, 505 after seven; t4: 916 after seven), 88 after the ECO stage | `make route-top eco-top` (t6, t6e) |
+| Top sign-off | SIGNOFF PASS | not finished: on t6e slack (above) and electrical (547 slew pins at SS, worst 871 ps on the unbuffered `test_mode` net) open, clocks passes; on t4 placement, grid, macros, structure, size, parasitics, corners, clocks, sdc, constrained and exceptions pass, power and ir stop on the locked `power.macro_mw = 0.0` (`tool:` rows), levels fails on the partition's run; drc 1,113 markers on 190 windows (t3: 43,041), none of them the V6 spacing faults of t3's grid | `signoff run signoff/ilkn_switch.toml --only ...` on t6e and t4 |
+| Top setup and hold | met at SS and FF | setup -91.2 ps SS in func, all at the partitions' `tx_ready` inputs (p6's view, whose own paths were not repaired), -1.9 ps TT; hold met at every corner and mode | `signoff run signoff/ilkn_switch.toml --only slack,electrical,clocks` on t6e |
 | Top static IR drop | 1.9% on the top, 2.4% with the partition | 1.80% on the top's metal at the partitions' pins (VSS), 2.94% with the partition's own 1.14%; sign-off's `ir` reads 9.06%, where its analysis draws each partition's whole current at the middle of its pin shapes (`tool:` row) | `make ir-partition-pins` (t3 with p4) |
 | Flat timing of the assembled block | met at SS and FF | setup -86.7 ps SS inside the partitions; hold -11.1 ps FF in func; the scan-input paths are excepted in func, proven by `scan-inputs` | `make flat-timing` (t4 with p4) |
 | Flat clock insertion and skew; port registers | 600 ps and 100 ps; 35 ps | insertion 594.2 ps SS; skew 110.7 ps over the registers; port registers 66.8 ps SS | `make flat-clocks` (t4 with p4) |
@@ -66,27 +68,30 @@ floorplan figures, the top's drop at the partitions, the hand-off views, power a
 drop under the workload), each seen to fail on its negative case; the hand-off views by `make handoff`.
 
 Open, each with its figure in the table above or in `signoff/pending`:
-- Neither level routes clean. The partition converges slowly (p6: 40,903, 16,863, 14,213 and 5,552
-  markers over four rounds in 101 minutes), and routing on from that database did not converge
-  (9,174 after one more round, 8,031 after four). The markers gather where the middle macros' pins
-  and the middle of the inner-edge pins meet; with the macro row moved north (trial p8) they moved
-  with it, 4,521 after four rounds. The top on p6's views reaches 74 markers after
-  twenty rounds (t6), but its last rounds take ten to twenty minutes each for a few markers.
-- The top's setup on p6's views misses at the partitions' `tx_ready` inputs (-92.3 ps at global
-  route), because p6's own paths from `tx_ready` were not repaired; the partition's ECO stage skips a
-  database with more than 3,000 markers.
+- Neither level routes clean. The partition with its macros paired by slice along the north edge
+  (p9) leaves 659 markers after ten rounds, under the pin edges of slices 1 and 2 (p6 left 5,552
+  after four, p8 4,521). The top on p6's views reaches 74 after twenty rounds (t6) and 88 after its
+  ECO (t6e); its last rounds take ten to twenty minutes each for a few markers.
+- The partition's ECO stage does not yet work: on p9 its route reported 2.4 million markers in its
+  first round. Its extraction now runs in a session of its own, since extracting in the ECO's
+  session drops the router's patches (as the top's flow already notes); a trial with that change
+  ended its first round at 49,955 markers and was stopped, so the ECO route still does not converge. p9 is therefore unrepaired (`PORT_ECO=off`), with setup, hold and slew misses.
+- The top was not rebuilt on p9's views. Its setup misses at the partitions' `tx_ready` (t6e) wait
+  for a repaired partition; its slew misses on routed band nets wait for a slew repair that sees
+  the routed wires, since `repair_design` on the routed top sent rerouted nets round the partitions
+  (t6: setup -1069.8 ps) and was taken out of the ECO. The top's placement now buffers `test_mode`
+  (tried at placement only).
 - No whole `signoff run` of the top has finished on this machine; its checks run in groups with
   `--only` and their own `--out`. Its lvs stays a `tool:` row, last seen running out of memory on
   t3's layout with 6,942 traced shorts, and was not tried again on a layout that is still not clean.
-- Setup and hold misses at both levels wait for a clean route and the ECO stage's repair.
 - The top's sign-off `ir` check draws each partition's whole current at one node (`tool:` row);
   `make ir-partition-pins` stood in on t3 and p4 and missed 2.4% by 0.54 points, mostly through the
   partition's own drop. It reads the sign-off `ir` runs, which now stop on the locked macro power,
   so it cannot run on later layouts.
 - Sign-off's `power` and `ir` stop on the locked `power.macro_mw = 0.0` at both levels (signoff
-  1.6d, `tool:` rows). `make power-ir` stands in with the workload's power and the partition's drop,
-  which misses 0.5% (0.748% on p6). Its worst spot is a cluster of ten BUFx10 repair buffers on the
-  write data toward the macros; spreading them needs a new placement of the partition.
+  1.6d, tried again on p6 in this pass, `tool:` rows). `make power-ir` stands in with the workload's
+  power and the partition's drop, which misses 0.5% (0.629% on p9, worst among the receive pins'
+  input and hold buffers between the macros of slice 0).
 - Flat register skew and port-register skew miss at the assembled block (insertion now meets
   600 ps on t4); the clock trunk was not replanned.
 - The band's table BIST writes all rows before it reads them, so an address fault that copies
@@ -120,7 +125,8 @@ Stage targets: `make synth-port floorplan-port place-port cts-port grt-port rout
 gds-port views-port` for the partition, and `make synth-top floorplan-top place-top cts-top
 route-grt-top route-top eco-top final-top bumps-top` for the top. Each stage saves its database under
 `build/` and is redone only when the content of its inputs changes. `make pictures pictures-routed`
-draws the layouts, `make ir-maps` the static drop of each level from its sign-off run, and
+draws the layouts, `make ir-maps` the static drop of each level from its sign-off run,
+`make partition-traffic` the partition's nets across its cut lines and its fill per bin, and
 `tb/run.sh [run ...]` builds the bench in Verilator and runs it, `make bench-faults` runs the BIST
 fault cases on RTL and `make bench-netlist` on both synthesized netlists.
 
