@@ -725,5 +725,7 @@ Commit       Change and reason
              never injected that fault into sign-off's renamed netlist and
              missed the BIST run (run record
              ``2026-12-22-partition-p9-and-top-eco``). Simulation model and
-             bench plusargs only; no synthesized file changed.
+             bench plusargs only; no synthesized file changed. The commit
+             after it writes the match without a queue argument, which
+             Icarus (the four-state simulation) does not take.
 ============ ================================================================

@@ -66,31 +66,32 @@ module fakeregfile_128x64 (
   string raw_path = $sformatf("%m");
   string instance_path;
 
-  function automatic void split_names(string text, ref string names [$]);
-    int first;
-    names.delete();
-    first = 0;
-    for (int index = 0; index <= text.len(); index++) begin
-      if (index == text.len() || text[index] == ".") begin
-        names.push_back(text.substr(first, index - 1));
-        first = index + 1;
-      end
-    end
-  endfunction
-
   function automatic bit names_instance(string pattern);
-    string wanted [$];
-    string names [$];
-    int found;
-    split_names(pattern, wanted);
-    split_names(instance_path, names);
-    found = 0;
-    foreach (names[index]) begin
-      if (found < wanted.size() && names[index] == wanted[found]) begin
-        found++;
+    string wanted;
+    string name;
+    int pattern_first;
+    int path_first;
+    bit found;
+    pattern_first = 0;
+    path_first = 0;
+    for (int pattern_index = 0; pattern_index <= pattern.len(); pattern_index++) begin
+      if (pattern_index == pattern.len() || pattern[pattern_index] == ".") begin
+        wanted = pattern.substr(pattern_first, pattern_index - 1);
+        pattern_first = pattern_index + 1;
+        found = 1'b0;
+        for (int path_index = path_first; path_index <= instance_path.len() && !found; path_index++) begin
+          if (path_index == instance_path.len() || instance_path[path_index] == ".") begin
+            name = instance_path.substr(path_first, path_index - 1);
+            path_first = path_index + 1;
+            found = (name == wanted);
+          end
+        end
+        if (!found) begin
+          return 1'b0;
+        end
       end
     end
-    return found == wanted.size();
+    return 1'b1;
   endfunction
 
   task automatic take_fault(string text);
