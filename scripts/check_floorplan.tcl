@@ -242,14 +242,23 @@ if {$level eq "ilkn_port"} {
         check {[lsort -unique $layers] eq $limit_supply_layer} "$net pins on $limit_supply_layer ([lsort -unique $layers])"
     }
 
-    # Check the macro row: one row, bank 0 west of the centre line and bank 1 east
+    # Check the macro row: one row along the north edge, in pairs by slice west to east, bank 0's
+    # macro west of bank 1's in each pair and mirrored, so that the pair's pin edges face each other
     check {[llength $macros] == 8} "eight macros ([llength $macros])"
     set rows [lsort -unique [lmap inst $macros {[$inst getBBox] yMin}]]
     check {[llength $rows] == 1} "macros stand in one row"
-    foreach inst $macros {
-        regexp {u_bank([01])} [$inst getName] -> bank
-        set west_of_centre [expr {[centre_x [$inst getBBox]] < $die_width / 2}]
-        check {$west_of_centre == ($bank == 0)} "[$inst getName] lies on bank $bank's side of the centre line"
+    set by_x [lsort -command {apply {{a b} {
+        expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
+    }}} $macros]
+    set index 0
+    foreach inst $by_x {
+        regexp {u_bank([01])_\D*(\d)} [$inst getName] -> bank slice
+        set expected [expr {2 * $slice + $bank}]
+        check {$index == $expected} "[$inst getName] is macro $expected from the west (slice $slice, bank $bank): found $index"
+        set orientation [$inst getOrient]
+        set wanted [expr {$bank == 0 ? "MY" : "R0"}]
+        check {$orientation eq $wanted} "[$inst getName] stands $wanted, its pin edge facing its pair ($orientation)"
+        incr index
     }
 
     # Check the pin sides: Interlaken north, the rest grouped at the middle of the south edge round the clock
