@@ -26,25 +26,40 @@ proc placement_snapshot {} {
     return $snapshot
 }
 
-# Remove the wires of every signal net on an instance that is new, moved or resized since the snapshot
-proc unroute_changed_nets {snapshot} {
-    set nets {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq $now} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            dict set nets [$net getName] $net
-        }
+# Pins, cells and places of a net's instance terminals, to find the nets that repair changed
+proc net_signature {net} {
+    set terms {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend terms "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]@[$inst getLocation]"
     }
-    dict for {name net} $nets {
+    return [lsort $terms]
+}
+
+proc net_signatures {} {
+    set signatures {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set signatures [$net getName] [net_signature $net]
+    }
+    return $signatures
+}
+
+# Remove the wires of every signal net whose pins, cells or places changed since the signatures
+# were taken: a net that repair split, a net on a new or resized cell, and a net on a cell that
+# legalisation moved
+proc unroute_changed_nets {signatures} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr count
     }
-    puts "eco: unrouted [dict size $nets] nets"
-    return [dict size $nets]
+    puts "eco: unrouted $count nets"
+    return $count
 }
 
 read_db $build/5_2_route.odb
@@ -84,6 +99,7 @@ report_corners $build/5_3_eco_before.rpt {slow fast}
 # past the slew limit that the placement estimate had met), then hold, then setup, keeping every
 # existing buffer so that no routed net merges
 set snapshot [placement_snapshot]
+set signatures [net_signatures]
 
 # Take the wires off every net that a router marker names. The incremental global route builds each
 # net from its wires, and a net left open by a marker stops the repair (RSZ-0074).
@@ -115,11 +131,27 @@ repair_design
 repair_timing -hold -hold_margin 5 -setup_margin 0 -skip_buffer_removal -max_buffer_percent 5
 allow_slvt 1
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -repair_tns 100
+
+# Move only the new and resized cells into legal places, as the top's ECO does. Legalising every
+# cell moved routed cells beside each new buffer: on p9, 1,615 nets were routed again and the route
+# ended its first round at 49,955 markers.
+set locked {}
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $snapshot $name] && [lindex [dict get $snapshot $name] 0] eq [[$inst getMaster] getName] \
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $snapshot]}] cells added, [llength $locked] held in place"
 
 # Route what the repair touched
-unroute_changed_nets $snapshot
+unroute_changed_nets $signatures
 global_route -end_incremental -allow_congestion
 detailed_route_on_routed $build/5_3_eco.log -output_drc $build/5_3_eco_drc.rpt -droute_end_iter 20 -verbose 1
 
