@@ -50,12 +50,16 @@ $(PORT)/5_2_route.odb: $(PORT)/5_2_route.hash $(PORT)/5_1_grt.odb
 
 # Timing repair on the routed database
 # PORT_ECO=off passes the routed database on unrepaired
+# PORT_ECO_ROUTE=changed routes only the nets that the repair changed (it did not converge on p10);
+# all routes the whole partition again from its guides. PORT_ECO_ROUNDS bounds that route.
 PORT_ECO ?= on
+PORT_ECO_ROUTE ?= all
+PORT_ECO_ROUNDS ?= 9
 $(PORT)/5_3_eco.hash: FORCE
-	$(call hash,$(PORT_BACKEND) flow/lib/droute.tcl flow/ilkn_port/eco.tcl $(PORT_SDC),$(THREADS) $(PORT_ECO))
+	$(call hash,$(PORT_BACKEND) flow/lib/droute.tcl flow/ilkn_port/eco.tcl $(PORT_SDC),$(THREADS) $(PORT_ECO) $(PORT_ECO_ROUTE) $(PORT_ECO_ROUNDS))
 
 $(PORT)/5_3_eco.odb: $(PORT)/5_3_eco.hash $(PORT)/5_2_route.odb
-	$(call run,eco-port,FLOW_BUILD=$(PORT) FLOW_ECO=$(PORT_ECO) $(OPENROAD) flow/ilkn_port/eco.tcl,$(PORT)/5_3_eco.log)
+	$(call run,eco-port,FLOW_BUILD=$(PORT) FLOW_ECO=$(PORT_ECO) FLOW_ECO_ROUTE=$(PORT_ECO_ROUTE) FLOW_ECO_ROUNDS=$(PORT_ECO_ROUNDS) $(OPENROAD) flow/ilkn_port/eco.tcl,$(PORT)/5_3_eco.log)
 	@grep -E "^eco:" $(PORT)/5_3_eco.log | sed 's/^/eco-port: /'
 
 eco-port: $(PORT)/5_3_eco.odb

@@ -72,6 +72,10 @@ if {$::env(FLOW_ECO) eq "off"} {
     exit
 }
 
+if {$::env(FLOW_ECO_ROUTE) ni {all changed}} {
+    error "eco: FLOW_ECO_ROUTE is '$::env(FLOW_ECO_ROUTE)', not all or changed"
+}
+
 # Repair needs a routed database whose nets all connect, so the nets that router markers name are
 # routed again with the repaired ones. Above this many markers the stage passes the routed database
 # on unrepaired and says so in its log.
@@ -150,10 +154,24 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $snapshot]}] cells added, [llength $locked] held in place"
 
-# Route what the repair touched
+# Route what the repair touched. FLOW_ECO_ROUTE=changed keeps every other net's wires; on p10 that
+# route did not converge (33,514 markers after its first round, then 15,045, 13,622, 12,019, 11,302,
+# 11,036 and 10,712), where the stage's own detailed route had gone from 11,729 to 3,138 in its
+# fourth round. FLOW_ECO_ROUTE=all takes every signal wire off once the changed nets have their
+# guides, and routes the whole partition again from the guides, as the route stage does.
 unroute_changed_nets $signatures
 global_route -end_incremental -allow_congestion
-detailed_route_on_routed $build/5_3_eco.log -output_drc $build/5_3_eco_drc.rpt -droute_end_iter 20 -verbose 1
+if {$::env(FLOW_ECO_ROUTE) eq "all"} {
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr count }
+    }
+    puts "eco: took the wires off all $count routed signal nets, to route again from their guides"
+}
+detailed_route_on_routed $build/5_3_eco.log -output_drc $build/5_3_eco_drc.rpt \
+    -droute_end_iter $::env(FLOW_ECO_ROUNDS) -verbose 1
 
 set violations 0
 if {[file exists $build/5_3_eco_drc.rpt]} {
