@@ -71,6 +71,10 @@ Date       Level       Stage          WNS (ps) TNS (ps)  Hold  Overflow  DRC    
 2026-12-22 ilkn_switch final          -1069.8  -111,381  +3.3  n/r       68     65,892       `p9 and top ECO <2026-12-22-partition-p9-and-top-eco.rst>`_ (t6, ECO with repair_design)
 2026-12-22 ilkn_switch final          -104.3   -10,130   +2.9  n/r       88     65,877       `p9 and top ECO <2026-12-22-partition-p9-and-top-eco.rst>`_ (t6e, ECO without it)
 2026-12-22 ilkn_switch sign-off       -91.2    n/r       met   n/r       n/r    n/r          `p9 and top ECO <2026-12-22-partition-p9-and-top-eco.rst>`_ (t6e, slack, electrical, clocks)
+2026-12-22 ilkn_port   global route   -54.4    -269      +5.1  81        n/r    8,937        `p10 ECO <2026-12-22-partition-p10-eco.rst>`_ (p10, 12 threads, as p9)
+2026-12-22 ilkn_port   detailed route n/r      n/r       n/r   n/r       1,798  8,937        `p10 ECO <2026-12-22-partition-p10-eco.rst>`_ (p10, five rounds)
+2026-12-22 ilkn_port   final          -104.2   -2,593    -24.4 n/r       2,377  8,961        `p10 ECO <2026-12-22-partition-p10-eco.rst>`_ (p10, ECO, all nets routed again)
+2026-12-22 ilkn_port   sign-off       -104.2   n/r       -24.4 n/r       n/r    n/r          `p10 ECO <2026-12-22-partition-p10-eco.rst>`_ (p10, slack, electrical, clocks)
 ========== =========== ============== ======== ========= ===== ========= ====== ============ ==========================
 
 n/r: not reached at that stage (hold is judged after the clock tree, DRC

@@ -27,7 +27,8 @@ ECO pass t6e, for the top's routing, timing and clock figures; top t4 on partiti
 other top sign-off figures; `make power-ir` on p9 and, for the block, on t4 with four partitions of
 p6; and the own checks on top t3 or t4 with partition p4 where a figure says so. The flow scripts of
 this commit differ from those runs where the run records say so (the top's tie cells and test-port
-buffers, which no routed top has yet, and the partition's ECO extraction). Slow-corner slack rests on
+buffers, which no routed top has yet, and the partition's ECO, tried on p10 as the run record
+[2026-12-22-partition-p10-eco](runs/2026-12-22-partition-p10-eco.rst) says). Slow-corner slack rests on
 the macro's typical-only Liberty derated by 10%, so it is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -72,10 +73,15 @@ Open, each with its figure in the table above or in `signoff/pending`:
   (p9) leaves 659 markers after ten rounds, under the pin edges of slices 1 and 2 (p6 left 5,552
   after four, p8 4,521). The top on p6's views reaches 74 after twenty rounds (t6) and 88 after its
   ECO (t6e); its last rounds take ten to twenty minutes each for a few markers.
-- The partition's ECO stage does not yet work: on p9 its route reported 2.4 million markers in its
-  first round. Its extraction now runs in a session of its own, since extracting in the ECO's
-  session drops the router's patches (as the top's flow already notes); a trial with that change
-  ended its first round at 49,955 markers and was stopped, so the ECO route still does not converge. p9 is therefore unrepaired (`PORT_ECO=off`), with setup, hold and slew misses.
+- The partition's ECO stage repairs but does not yet give a better database. On p10 (p9's flow
+  rebuilt at twelve threads, five rounds of route, 1,798 markers) it met setup and hold on the
+  extracted wires, holding every routed cell in place. Routing only the changed nets did not
+  converge (10,712 markers after seven rounds); routing the whole partition again from its guides
+  (`PORT_ECO_ROUTE=all`, now the default) converged to 2,377 after ten rounds, and the final
+  database read setup -104.2 ps at SS and hold -24.4 ps at FF in sign-off, with 146 slew pins
+  (run record [2026-12-22-partition-p10-eco](runs/2026-12-22-partition-p10-eco.rst)). The repair
+  times its own changes without wires (EST-0027), and its buffers crowd the strip under the macro
+  row. p9, without the ECO, stays the partition's reference.
 - The top was not rebuilt on p9's views. Its setup misses at the partitions' `tx_ready` (t6e) wait
   for a repaired partition; its slew misses on routed band nets wait for a slew repair that sees
   the routed wires, since `repair_design` on the routed top sent rerouted nets round the partitions
@@ -111,7 +117,8 @@ simulation (`make xcheck`). It takes about 15 minutes on 15 cores.
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` at each level and
 then the own checks (`scan-sim-port`, `scan-sim-top`, `xcheck`, `own-checks`, `ir-partition-pins`,
 `power-ir`) and `handoff`. It takes hours, and the detailed route's default of 40 rounds at the partition and 20
-at the top (8 in the top's ECO) may take longer still. The top's `signoff run` is started with one job
+at the top (8 in the top's ECO, and ten rounds of a whole new route in the partition's ECO) may take
+longer still. The top's `signoff run` is started with one job
 (`SIGNOFF_TOP_JOBS=1`), since with routing, drc and lvs side by side it outgrew the machine's 47 GB;
 its checks can also run in groups with `--only` and their own `--out`.
 
