@@ -133,7 +133,8 @@ gds-port views-port` for the partition, and `make synth-top floorplan-top place-
 route-grt-top route-top eco-top final-top bumps-top` for the top. Each stage saves its database under
 `build/` and is redone only when the content of its inputs changes. `make pictures pictures-routed`
 draws the layouts, `make ir-maps` the static drop of each level from its sign-off run,
-`make partition-traffic` the partition's nets across its cut lines and its fill per bin, and
+`make partition-traffic` the partition's nets across its cut lines and its fill per bin,
+`python3 scripts/marker_bins.py build/ilkn_port/5_3_eco_drc.rpt` a route's markers per bin, and
 `tb/run.sh [run ...]` builds the bench in Verilator and runs it, `make bench-faults` runs the BIST
 fault cases on RTL and `make bench-netlist` on both synthesized netlists.
 
