@@ -133,6 +133,14 @@ warns ``EST-0027 no estimated parasitics. Using wire load models``, so every
 net it changes is timed without wire until the next extraction; this is the
 likely cause of the loss and was not tried further in this run.
 
+One way to give the repair wires was probed on p10's routed database
+(``/tmp`` script, not part of the flow): with the extracted wires read, the
+worst setup is -102.19 ps; after ``global_route -start_incremental`` still
+-102.19 ps; after ``estimate_parasitics -global_routing`` -54.27 ps, with
+1,001 warnings of pins that the global route misses. That command replaces
+the extracted wires of every net with the global route's estimate, which is
+about 48 ps optimistic here, so it is not the fix.
+
 Sign-off's power check still stops on the locked ``power.macro_mw = 0.0``
 (signoff 1.6d, tried again here).
 
