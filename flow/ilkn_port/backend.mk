@@ -30,10 +30,18 @@ $(PORT)/4_cts.odb: $(PORT)/4_cts.hash $(PORT)/4_1_cts.odb
 	$(call run,cts-port repair,FLOW_BUILD=$(PORT) $(OPENROAD) flow/ilkn_port/cts_repair.tcl,$(PORT)/4_cts.log)
 	@sed 's/^/cts-port: /' $(PORT)/4_cts.rpt
 
+# Clock arrivals set again on the global route's estimate
+$(PORT)/5_0_clock.hash: FORCE
+	$(call hash,$(PORT_BACKEND) flow/ilkn_port/clock_route.tcl flow/ilkn_port/clock_gates.tcl $(PORT_SDC),$(THREADS))
+
+$(PORT)/5_0_clock.odb: $(PORT)/5_0_clock.hash $(PORT)/4_cts.odb
+	$(call run,clock-port,FLOW_BUILD=$(PORT) $(OPENROAD) flow/ilkn_port/clock_route.tcl,$(PORT)/5_0_clock.log)
+	@grep -E "^clock: (macros|ports|put|moved|a BUF)" $(PORT)/5_0_clock.log | sed 's/^/clock-port: /'
+
 $(PORT)/5_1_grt.hash: FORCE
 	$(call hash,$(PORT_BACKEND) flow/ilkn_port/grt.tcl flow/ilkn_port/repair.tcl $(PORT_SDC),$(THREADS))
 
-$(PORT)/5_1_grt.odb: $(PORT)/5_1_grt.hash $(PORT)/4_cts.odb
+$(PORT)/5_1_grt.odb: $(PORT)/5_1_grt.hash $(PORT)/5_0_clock.odb
 	$(call run,grt-port,FLOW_BUILD=$(PORT) $(OPENROAD) flow/ilkn_port/grt.tcl,$(PORT)/5_1_grt.log)
 	@grep -E "^Total +[0-9]" $(PORT)/5_1_grt.log | tail -1 | sed 's/^/grt-port: overflow /'
 	@sed 's/^/grt-port: /' $(PORT)/5_1_grt.rpt
@@ -59,20 +67,23 @@ PORT_ECO ?= on
 PORT_ECO_ROUTE ?= all
 PORT_ECO_ROUNDS ?= 9
 PORT_ECO_PASSES ?= 2
+# Setup repairs in each ECO pass, each timed on the extraction read again (eco.tcl)
+PORT_ECO_REPAIRS ?= 6
 ifeq ($(filter 1 2,$(PORT_ECO_PASSES)),)
 $(error PORT_ECO_PASSES is '$(PORT_ECO_PASSES)', not 1 or 2)
 endif
-PORT_ECO_VARS = FLOW_BUILD=$(PORT) FLOW_ECO=$(PORT_ECO) FLOW_ECO_ROUTE=$(PORT_ECO_ROUTE) FLOW_ECO_ROUNDS=$(PORT_ECO_ROUNDS)
+PORT_ECO_VARS = FLOW_BUILD=$(PORT) FLOW_ECO=$(PORT_ECO) FLOW_ECO_ROUTE=$(PORT_ECO_ROUTE) FLOW_ECO_ROUNDS=$(PORT_ECO_ROUNDS) \
+	FLOW_ECO_REPAIRS=$(PORT_ECO_REPAIRS)
 
 $(PORT)/5_3_eco.hash: FORCE
-	$(call hash,$(PORT_BACKEND) flow/lib/droute.tcl flow/ilkn_port/eco.tcl $(PORT_SDC),$(THREADS) $(PORT_ECO) $(PORT_ECO_ROUTE) $(PORT_ECO_ROUNDS))
+	$(call hash,$(PORT_BACKEND) flow/lib/droute.tcl flow/ilkn_port/eco.tcl flow/ilkn_port/clock_gates.tcl $(PORT_SDC),$(THREADS) $(PORT_ECO) $(PORT_ECO_ROUTE) $(PORT_ECO_ROUNDS) $(PORT_ECO_REPAIRS))
 
 $(PORT)/5_3_eco.odb: $(PORT)/5_3_eco.hash $(PORT)/5_2_route.odb
 	$(call run,eco-port,$(PORT_ECO_VARS) FLOW_ECO_IN=5_2_route FLOW_ECO_OUT=5_3_eco $(OPENROAD) flow/ilkn_port/eco.tcl,$(PORT)/5_3_eco.log)
 	@grep -E "^eco:" $(PORT)/5_3_eco.log | sed 's/^/eco-port: /'
 
 $(PORT)/5_4_eco.hash: FORCE
-	$(call hash,$(PORT_BACKEND) flow/lib/droute.tcl flow/ilkn_port/eco.tcl $(PORT_SDC),$(THREADS) $(PORT_ECO) $(PORT_ECO_ROUTE) $(PORT_ECO_ROUNDS))
+	$(call hash,$(PORT_BACKEND) flow/lib/droute.tcl flow/ilkn_port/eco.tcl flow/ilkn_port/clock_gates.tcl $(PORT_SDC),$(THREADS) $(PORT_ECO) $(PORT_ECO_ROUTE) $(PORT_ECO_ROUNDS) $(PORT_ECO_REPAIRS))
 
 $(PORT)/5_4_eco.odb: $(PORT)/5_4_eco.hash $(PORT)/5_3_eco.odb
 	$(call run,eco-port pass 2,$(PORT_ECO_VARS) FLOW_ECO_IN=5_3_eco FLOW_ECO_OUT=5_4_eco $(OPENROAD) flow/ilkn_port/eco.tcl,$(PORT)/5_4_eco.log)

@@ -91,11 +91,15 @@ proc hang_gate_clocks {gate_iterms tap_reach corner {clock_port clk_core}} {
 }
 
 # Move the input of each leaf buffer whose port registers arrive more than excess ps after the
-# registers' mean to an earlier net of the tree within tap_reach um, so that its latest port register
-# lands on the mean plus half the excess. Only nets that arrive before the leaf's own input are taken,
-# which keeps the leaf out of its own subtree.
-proc hang_late_port_leaves {port_pins excess tap_reach corner {clock_port clk_core}} {
-    set target [mean_of [pin_arrivals [register_clock_pins] $corner $clock_port]]
+# mean of the mean_pins (all registers when empty) to an earlier net of the tree within tap_reach um,
+# so that its latest port register lands on the mean plus half the excess. A tap's arrival is taken
+# at its own pin plus wire_ps ps for each um from there to the leaf. Only nets that arrive before the
+# leaf's own input are taken, which keeps the leaf out of its own subtree. The refresh script brings
+# the parasitics up to date once the leaves are moved.
+proc hang_late_port_leaves {port_pins excess tap_reach corner {clock_port clk_core} {mean_pins {}}
+        {refresh {estimate_parasitics -placement}} {wire_ps 0.0}} {
+    if {![llength $mean_pins]} { set mean_pins [register_clock_pins] }
+    set target [mean_of [pin_arrivals $mean_pins $corner $clock_port]]
     set block [ord::get_db_block]
 
     # Latest port register behind each leaf buffer
@@ -141,7 +145,9 @@ proc hang_late_port_leaves {port_pins excess tap_reach corner {clock_port clk_co
             if {$tap_arrival >= $now - 2.0} continue
             set manhattan [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
             if {$manhattan > $reach} continue
-            set score [expr {abs($tap_arrival - $want) + 0.3 * [ord::dbu_to_microns $manhattan]}]
+            set distance [ord::dbu_to_microns $manhattan]
+            set expected [expr {$tap_arrival + $wire_ps * $distance}]
+            set score [expr {abs($expected - $want) + 0.3 * $distance}]
             if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $net $tap_arrival] }
         }
         if {$best eq ""} continue
@@ -151,6 +157,58 @@ proc hang_late_port_leaves {port_pins excess tap_reach corner {clock_port clk_co
         puts [format "clock: leaf %s from %.1f to %.1f ps at its input, latest port register %+.1f ps" \
             $name $now [lindex $best 2] [expr {$arrival - $target}]]
     }
-    estimate_parasitics -placement
+    uplevel #0 $refresh
     puts "clock: moved $moved leaf buffers of late port registers"
+}
+
+# Slow down the clock of each macro that arrives more than tolerance ps ahead of lead ps before the
+# registers' mean at the given corner, by one buffer of buffer_cell between its clock pins and their
+# driver, beside the driver. At the tree stage the macros are hung by the placement estimate with the
+# clock wires on M5; by global route, p12's macros stood 58 to 108 ps ahead at SS instead of 70, and
+# sign-off read slice 2's macros about 118 ps ahead of the registers, on the worst setup path into
+# their read addresses. Moving a macro's buffer to a later tap does not serve: the buffers hang on
+# the tree's first nets along the north edge, and the nearest later taps arrive 15 to 40 ps too late
+# once a stub to them is counted. One buffer, not a measured number of them: after a second global
+# route in one session, its estimate put every register 8 ps earlier and the port registers' latest
+# 23 ps earlier than the next stage's global route found.
+proc pad_early_macro_clocks {lead tolerance corner buffer_cell {clock_port clk_core}} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_cell]
+    set target [expr {[mean_of [pin_arrivals [register_clock_pins] $corner $clock_port]] - $lead}]
+    set count 0
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        set name [$macro getName]
+        set pins {}
+        set net ""
+        foreach iterm [$macro getITerms] {
+            set pin_net [$iterm getNet]
+            if {$pin_net eq "NULL" || [$pin_net getSigType] ne "CLOCK"} continue
+            lappend pins $iterm
+            set net $pin_net
+        }
+        if {$net eq ""} { error "clock: $name has no clock net" }
+        set arrival [mean_of [pin_arrivals [lmap iterm $pins { sta::find_pin [$iterm getName] }] $corner $clock_port]]
+        set miss [expr {$arrival - $target}]
+        if {$miss >= -$tolerance} {
+            puts [format "clock: %s at %.1f ps, %+.1f from %.1f, kept" $name $arrival $miss $target]
+            continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq ""} { error "clock: $name has no clock driver" }
+        lassign [$driver getLocation] x y
+        incr count
+        set buffer [odb::dbInst_create $block $master clock_macro_pad_$name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set pad_net [odb::dbNet_create $block clock_macro_pad_net_$name]
+        $pad_net setSigType CLOCK
+        foreach iterm $pins { $iterm disconnect; $iterm connect $pad_net }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $pad_net
+        puts [format "clock: %s at %.1f ps, %+.1f from %.1f, one %s put before it" $name $arrival $miss $target $buffer_cell]
+    }
+    global_connect
+    puts "clock: put $count buffers before early macros"
 }

@@ -29,8 +29,8 @@ estimate_parasitics -placement
 # Hang each gate on the tree where its registers arrive with the others
 hang_gate_clocks $gate_clock_pins 100 slow
 
-# Hang each macro on the tree at a tap about 70 ps ahead of the registers at SS, for the macros' input hold
-set macro_lead 70
+# Hang each macro on the tree at a tap about macro_lead ps ahead of the registers at SS, for the macros'
+# input hold
 hang_macro_clocks $macro_clock_pins $macro_lead BUFx12_ASAP7_75t_L 60 60 slow
 
 # Pull the leaves of the latest port registers forward. The tree builder balances all 8,330

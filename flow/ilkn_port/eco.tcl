@@ -3,6 +3,7 @@
 source flow/ilkn_port/setup.tcl
 source flow/lib/backend.tcl
 source flow/lib/droute.tcl
+source flow/ilkn_port/clock_gates.tcl
 
 # Extract the routed wires with the platform's rules in a session of its own, and read them for
 # every corner. Extracting in this session dropped the router's patches, and the ECO's route then
@@ -112,6 +113,21 @@ file delete -force ${eco_out}_before.spef
 extract_for_corners $eco_in.odb ${eco_out}_before.spef {slow fast}
 report_corners ${eco_out}_before.rpt {slow fast}
 
+# Pull the leaves of the latest port registers forward once more, on the extracted clock wires that
+# sign-off reads. The global route's estimate, on which the flow set them, read p16's latest port
+# register at +45.7 ps (and p12's at +43.2 ps, which sign-off read as +47.8 ps against 44.4). A leaf
+# whose latest port register is more than eco_port_excess ps after the port registers' mean goes to
+# an earlier net of the tree within 15 um, counting 1.5 ps for each um of its new stub. The nets that
+# change lose their wires here, and are routed again with the repaired ones. This session times the
+# new stub without its wire until the next extraction: with a reach of 40 um, one leaf of p12 took a
+# tap 33 um away, and its registers read 50.9 ps before the mean here.
+set eco_port_excess 36.0
+set port_pins [port_register_pins]
+report_arrivals ports $port_pins {slow fast}
+set clock_signatures [net_signatures]
+hang_late_port_leaves $port_pins $eco_port_excess 15 slow clk_core $port_pins {} 1.5
+unroute_changed_nets $clock_signatures
+
 # Repair slew and load on the extracted wires first (the routed write-data nets into the macros ran
 # past the slew limit that the placement estimate had met), then hold, then setup, keeping every
 # existing buffer so that no routed net merges
@@ -147,7 +163,34 @@ allow_slvt 0
 repair_design
 repair_timing -hold -hold_margin 5 -setup_margin 0 -skip_buffer_removal -max_buffer_percent 5
 allow_slvt 1
-repair_timing -setup -setup_margin 0 -skip_buffer_removal -repair_tns 100
+
+# Repair setup, and read the extraction again after each repair. The repair times the nets that it
+# changes without wires (EST-0027), so its own figure reads met, while the route after it missed by
+# 38 to 43 ps on p12. Read again, the extraction gives back the routed wires of every net whose pins
+# stayed, those of a resized or swapped cell among them, so the next repair sees what the last one
+# left. On p12's routed database the repair read +0.4 ps each time, and the extraction read again
+# -67.4, -43.8 and -28.3 ps after the first three (from -78.0 ps). FLOW_ECO_REPAIRS bounds the
+# repairs; the loop stops once the extraction read again meets setup at SS.
+proc read_extraction_again {spef_file corners} {
+    foreach corner $corners { read_spef -corner $corner $spef_file }
+}
+set repairs $::env(FLOW_ECO_REPAIRS)
+if {![string is integer -strict $repairs] || $repairs < 1} { error "eco: FLOW_ECO_REPAIRS is '$repairs'" }
+for {set repair 1} {$repair <= $repairs} {incr repair} {
+    repair_timing -setup -setup_margin 0 -skip_buffer_removal -repair_tns 100
+    set believed [sta::worst_slack -corner slow -max]
+    read_extraction_again ${eco_out}_before.spef {slow fast}
+    set setup [sta::worst_slack -corner slow -max]
+    set hold [sta::worst_slack -corner fast -min]
+    puts [format "eco: setup repair %d read %.1f ps at SS; extraction read again: setup %.1f ps at SS, hold %.1f ps at FF" \
+        $repair $believed $setup $hold]
+    if {$setup >= 0} break
+}
+
+# Hold once more, on the extraction read again, since the setup repairs do not look at hold
+allow_slvt 0
+repair_timing -hold -hold_margin 5 -setup_margin 0 -skip_buffer_removal -max_buffer_percent 5
+allow_slvt 1
 
 # Move only the new and resized cells into legal places, as the top's ECO does. Legalising every
 # cell moved routed cells beside each new buffer: on p9, 1,615 nets were routed again and the route

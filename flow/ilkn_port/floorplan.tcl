@@ -74,6 +74,11 @@ foreach inst $macros {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Keep the rows under each pin edge's lower corner free of logic
+foreach inst $macros {
+    keep_pin_corner $inst $pin_channel {*}$pin_corner $macro_halo
+}
+
 # Spread the Interlaken pins along the north edge, receive west and transmit east
 set receive [ports_matching {rx_* cal_rx_*}]
 set transmit [ports_matching {tx_* cal_tx_*}]

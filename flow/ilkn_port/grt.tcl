@@ -4,7 +4,7 @@ source flow/ilkn_port/setup.tcl
 source flow/lib/backend.tcl
 source flow/ilkn_port/repair.tcl
 
-read_db $build/4_cts.odb
+read_db $build/5_0_clock.odb
 read_corner_libs {slow fast}
 set_kit_rc
 set_kit_dont_use
@@ -48,6 +48,7 @@ report_checks -corner slow -path_delay max -group_path_count 20 -format full_clo
 report_checks -corner fast -path_delay min -group_path_count 20 -format full_clock_expanded \
     >> $build/5_1_grt_paths.rpt
 report_arrivals ports [port_register_pins] {slow fast} [register_clock_pins]
+report_arrivals ports_own_mean [port_register_pins] {slow fast}
 report_arrivals macros [get_pins *.u_macro/?clk] {slow fast} [register_clock_pins]
 report_corners $build/5_1_grt.rpt {slow fast}
 write_db $build/5_1_grt.odb

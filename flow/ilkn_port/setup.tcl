@@ -11,6 +11,11 @@ set utilization 0.54
 set core_margin 1.08
 set macro_halo 1.08
 set pin_channel 4.32
+# Placement blockage under the lower corner of each pin edge, below the rows that the halo cuts:
+# 3 um in under the macro, 1.08 um past its pin channel and 3.24 um (twelve rows) deep. p12's route
+# left 614 of its 839 markers within 4 um of three such corners (636 of 846 after its ECO, 304 at one
+# corner), on M2 to M6.
+set pin_corner {3.0 1.08 3.24}
 # Inner-edge pins four M5 tracks apart. At two tracks the 790 pins and their port registers packed
 # the south strip to 73 to 83% of its rows, and detailed routing left most of its markers there.
 set pin_pitch_tracks 4
@@ -31,6 +36,12 @@ set place_density 0.68
 # wire capacitance than extraction (21 to 31% less on M4 and M6), and the global-route estimate of
 # the routed wires met setup where extraction missed it by 60 ps.
 set level_rc flow/ilkn_port/rc.tcl
+
+# Clock targets, set at the tree stage and again at global route (grt.tcl): the macros' lead ahead of
+# the registers' mean at SS, for the macros' input hold, and the greatest lateness of a port register
+# past the port registers' mean before its leaf is moved (sign-off allows 44.4 ps either way)
+set macro_lead 70
+set port_excess 30.0
 
 # Routing
 set min_layer M2

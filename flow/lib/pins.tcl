@@ -52,3 +52,34 @@ proc keep_pin_channel {inst channel_width} {
     set blockage [odb::dbBlockage_create [ord::get_db_block] $x0 [$box yMin] $x1 [$box yMax]]
     $blockage setSoft
 }
+
+# Keep logic out from under the lower corner of a macro's pin edge with a placement blockage, from
+# inside beneath the macro to past its pin channel, over the depth um of whole rows below the rows
+# that the macro's halo cuts. Every partition routed so far gathered its global route overflow and
+# its router markers at those corners (p9 to p12), where the lowest read-data pins leave the macro,
+# the nets between the channels pass under the macro row and the first rows below the halo are
+# filled with cells whose pins take the same tracks. The rows that the halo cuts are left out: their
+# end caps stand there, and the placer's row check fails on a cap inside a blockage.
+proc keep_pin_corner {inst channel_width inside outside depth halo} {
+    set block [ord::get_db_block]
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    if {$orient in {R0 MX}} {
+        set x0 [expr {[$box xMin] - [ord::microns_to_dbu [expr {$channel_width + $outside}]]}]
+        set x1 [expr {[$box xMin] + [ord::microns_to_dbu $inside]}]
+    } elseif {$orient in {MY R180}} {
+        set x0 [expr {[$box xMax] - [ord::microns_to_dbu $inside]}]
+        set x1 [expr {[$box xMax] + [ord::microns_to_dbu [expr {$channel_width + $outside}]]}]
+    } else {
+        error "keep_pin_corner: [$inst getName] is turned $orient"
+    }
+    set row [lindex [$block getRows] 0]
+    set origin [lindex [$row getOrigin] 1]
+    set pitch [[$row getSite] getHeight]
+    set below_halo [expr {[$box yMin] - [ord::microns_to_dbu $halo] - $origin}]
+    set y1 [expr {$origin + ($below_halo / $pitch) * $pitch}]
+    set y0 [expr {$y1 - [ord::microns_to_dbu $depth]}]
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+    puts [format "floorplan: corner blockage %.3f %.3f %.3f %.3f" [ord::dbu_to_microns $x0] \
+        [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
+}
