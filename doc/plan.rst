@@ -521,6 +521,15 @@ edges. With the pairs (p9) no macro data net does so, and 32 buffered write
 nets do (``make partition-traffic``, run record
 ``2026-12-22-partition-p9-and-top-eco``).
 
+Under the lower corner of each pin edge a placement blockage keeps the rows
+free of logic: from 3 um in under the macro to 1.08 um past its pin channel,
+twelve rows (3.24 um) deep below the rows that the halo cuts. The lowest
+read-data pins leave the macro there, and the nets between the pair channels
+pass under the macro row beside them. From p9 to p12 the global route's
+overflow and the router's markers gathered at three of those corners: p12's
+route left 614 of its 839 markers within 4 um of them (run record
+``2026-12-23-partition-p16``).
+
 Band
 ~~~~
 
@@ -576,6 +585,15 @@ The rest of the gap lies in high-fanout nets whose routed sinks each climb the
 via stack, which a route by gcells does not see. Clock wires keep M5's
 figures: the tree is built, balanced and hung with them (section Clock).
 
+The ECO stage times the routed partition on its extraction. Its repair times
+the nets that it changes without wires, so it reads its own result as met: on
+p12 it read +0.4 ps, and the route after it missed by 38 to 43 ps. It
+therefore reads the extraction again after each setup repair, which gives back
+the routed wires of every net whose pins stayed (those of a resized cell among
+them), and repairs again, up to six times (``PORT_ECO_REPAIRS``). On p12's
+routed database the extraction read again went from -78.0 ps to +0.4 ps over
+six repairs (run record ``2026-12-23-partition-p16``).
+
 Clock
 -----
 
@@ -627,6 +645,17 @@ the macros are hung, each leaf buffer whose port registers arrive more than
 Six leaves moved in p6, and the port registers then spanned -16.2 to
 +15.8 ps of the mean at the tree's estimate (run record
 ``2026-12-21-band-and-pins``).
+
+The tree stage sees the clock wires on M5 without vias, where the routed clock
+nets extract at about 64 ohm/um: by global route p12's macros stood 58 to
+108 ps ahead instead of 70, and its latest port register 43 ps after the mean.
+A stage of its own (``5_0_clock``) therefore routes the tree stage's database
+globally and, on that one estimate, puts one more BUFx12 before each macro
+that is more than 10 ps ahead of its lead, and moves the leaves of port
+registers more than 30 ps late to earlier taps within 40 um, counting 1.5 ps
+for each um of the new stub. The ECO stage moves leaves once more, on the
+extracted clock that sign-off reads, where a port register is more than 36 ps
+late (within 15 um, since that session times a new stub without its wire).
 
 Power grid
 ----------

@@ -90,6 +90,11 @@ Date       Level       Stage          WNS (ps) TNS (ps)  Hold  Overflow  DRC    
 2026-12-23 ilkn_port   final          -42.6    -98       +3.4  n/r       846    9,007        `p12 <2026-12-23-partition-p12.rst>`_ (p12e2, two ECO passes)
 2026-12-23 ilkn_port   sign-off       -38.3    -139      -11.9 n/r       n/r    n/r          `p12 <2026-12-23-partition-p12.rst>`_ (p12e1, slack, electrical, clocks)
 2026-12-23 ilkn_port   sign-off       -42.6    -98       +3.5  n/r       841    n/r          `p12 <2026-12-23-partition-p12.rst>`_ (p12e2, whole run)
+2026-12-23 ilkn_port   global route   -40.1    -1,325    +8.7  43        n/r    8,998        `p16 <2026-12-23-partition-p16.rst>`_ (trial p15, clock rounds in one session)
+2026-12-23 ilkn_port   global route   -38.5    -1,167    +6.4  47        n/r    9,010        `p16 <2026-12-23-partition-p16.rst>`_ (p16, corner blockages, clock stage)
+2026-12-23 ilkn_port   detailed route -64.8    -2,816    -4.6  n/r       684    9,010        `p16 <2026-12-23-partition-p16.rst>`_ (p16, ten rounds; extraction before the ECO)
+2026-12-23 ilkn_port   final          -17.4    -291      -15.7 n/r       522    9,021        `p16 <2026-12-23-partition-p16.rst>`_ (p16e1, one ECO pass)
+2026-12-23 ilkn_port   sign-off       -17.8    -300      -15.7 n/r       511    n/r          `p16 <2026-12-23-partition-p16.rst>`_ (p16e1, whole run)
 ========== =========== ============== ======== ========= ===== ========= ====== ============ ==========================
 
 n/r: not reached at that stage (hold is judged after the clock tree, DRC

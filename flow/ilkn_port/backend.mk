@@ -60,13 +60,14 @@ $(PORT)/5_2_route.odb: $(PORT)/5_2_route.hash $(PORT)/5_1_grt.odb
 # PORT_ECO=off passes the routed database on unrepaired
 # PORT_ECO_ROUTE=changed routes only the nets that the repair changed (it did not converge on p10);
 # all routes the whole partition again from its guides. PORT_ECO_ROUNDS bounds that route.
-# PORT_ECO_PASSES=2 repairs the first pass's database once more, on its own extraction: the first
-# pass times the nets that it changes without their wires, so its route leaves misses that it had
-# counted as met (p11e: +32 ps at the repair, -60.4 ps at sign-off).
+# PORT_ECO_PASSES=2 repairs the first pass's database once more, on its own extraction. With one
+# repair a pass, timed without the changed nets' wires, the second pass was needed (p11e: +32 ps at
+# the repair, -60.4 ps at sign-off); with the extraction read again after each repair (eco.tcl),
+# one pass took p16 from -64.8 to -17.4 ps at SS, and the second was not run.
 PORT_ECO ?= on
 PORT_ECO_ROUTE ?= all
 PORT_ECO_ROUNDS ?= 9
-PORT_ECO_PASSES ?= 2
+PORT_ECO_PASSES ?= 1
 # Setup repairs in each ECO pass, each timed on the extraction read again (eco.tcl)
 PORT_ECO_REPAIRS ?= 6
 ifeq ($(filter 1 2,$(PORT_ECO_PASSES)),)

@@ -12,7 +12,7 @@ calendar tables in the band.
 
 ![Routed top level (t6): four partitions around the band, calendar tables at its ends](runs/pictures/ilkn_switch_route.png)
 
-![Routed partition ilkn_port (p12e2): eight buffer macros along the north edge, paired by slice](runs/pictures/ilkn_port_route_p12e2.png)
+![Routed partition ilkn_port (p16e1): eight buffer macros along the north edge, paired by slice](runs/pictures/ilkn_port_route_p16e1.png)
 
 ## Targets and results
 
@@ -20,11 +20,12 @@ The design is not signed off. The RTL is frozen at commit `877c63a` (see [doc/pl
 section RTL freeze, which lists the later changes with their reasons: simulation-only code, and one
 register of the partition's BIST engine given a copy for each slice's macro pair). Bench figures come from
 `signoff run --only bench` on the RTL. The partition's timing, routing and clock figures come from
-p12e2: the flow of commit 77c8451 at twelve threads, with its wire estimates fitted to extraction,
-ten rounds of detailed routing and two ECO passes (run record
-[2026-12-23-partition-p12](runs/2026-12-23-partition-p12.rst)); its other sign-off figures come from
-a whole run on p12e2, beside which the table gives the whole run on p11e, the flow of commit 5e3f59a
-(same record; p11e itself in [2026-12-22-partition-p11](runs/2026-12-22-partition-p11.rst)).
+p16e1: the flow of this commit at twelve threads, with placement blockages under the macros'
+pin-edge corners, a clock stage at global route, ten rounds of detailed routing and one ECO pass
+whose repairs each read the extraction again (run record
+[2026-12-23-partition-p16](runs/2026-12-23-partition-p16.rst)); its other sign-off figures come from
+a whole run on p16e1, beside which the table gives p12e2, the flow of commit 77c8451 with two ECO
+passes (run record [2026-12-23-partition-p12](runs/2026-12-23-partition-p12.rst)).
 Top figures come from runs at eight threads:
 top t6, built on the views of the earlier partition p6 and routed with the flow's twenty rounds
 (run record [2026-12-22-top-t6-and-macro-row](runs/2026-12-22-top-t6-and-macro-row.rst)), and its
@@ -32,7 +33,7 @@ ECO pass t6e, for the top's routing, timing and clock figures; top t4 on partiti
 other top sign-off figures; `make power-ir` on p9 and, for the block, on t4 with four partitions of
 p6; and the own checks on top t3 or t4 with partition p4 where a figure says so. The flow scripts of
 this commit differ from the top's runs where the run records say so (the top's tie cells and
-test-port buffers, which no routed top has yet); the partition's flow is p12e2's, run with
+test-port buffers, which no routed top has yet); the partition's flow is p16e1's, run with
 `THREADS=12 PORT_ROUTE_ROUNDS=9` where the Makefile's defaults are eight threads and 40 rounds. Slow-corner slack rests on
 the macro's typical-only Liberty derated by 10%, so it is an estimate.
 
@@ -43,12 +44,12 @@ the macro's typical-only Liberty derated by 10%, so it is an estimate.
 | Output rate with `tx_ready` high two cycles in three | at least 60% of cycles | 66.67% | bench `test=rate` |
 | Coverage of lines and branches | at least 90% at each level | 99.4% and 99.4% partition, 99.1% and 98.8% top | `signoff run --only coverage` |
 | Memory BIST over all 40 macros | passes, and fails on a faulty macro | passes on RTL and both synthesized netlists; fails with the right status on a faulty buffer macro and a faulty table | bench `test=bist`, `make bench-faults bench-netlist` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL on p12e2, whole run: 20 checks pass (among them bench, coverage, mutants, equiv, rtl, gatesim, structure, placement, grid, macros, parasitics, corners, sdc, constrained, exceptions, goals); clocks fails on port-register skew (47.8 ps, now listed); routing (841 markers), drc (57 markers in 9 judged rules on 36 of 168 windows), lvs (66 traced shorts), slack and electrical open; power and ir stop on the locked `power.macro_mw = 0.0` (`tool:` rows). p11e's whole run: 21 pass, clocks among them, drc 19 markers, lvs 56 shorts | `signoff run signoff/ilkn_port.toml` on p12e2 and p11e |
-| Partition setup and hold | met at SS and FF | setup -42.6 ps SS (a queue register into slice 2's read addresses, 8 endpoints), met at TT and FF; hold met at every corner; 31 slew pins at SS (p11e: setup -60.4 ps, 99 endpoints, hold -6.0 ps FF, 116 slew pins) | `signoff run signoff/ilkn_port.toml --only slack,electrical,clocks` on p12e2 |
-| Partition routing | 0 router markers | 846 router markers after the second ECO pass's ten rounds (839 after the route stage's ten, 61 min at twelve threads, 19.0 GB peak); sign-off's routing check counts 841, its lvs traces 66 shorts and its deck finds 57 markers in judged rules on the 36 windows that it ran (p11e: 715, 56 and 19) | `make final-port THREADS=12 PORT_ROUTE_ROUNDS=9` and `signoff run` (p12e2) |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL on p16e1, whole run, on the stale pending row `ilkn_port:clocks` alone (the clocks check's figures pass; this commit removes the row, which gives SIGNOFF OPEN): 20 checks pass (among them bench, coverage, mutants, equiv, rtl, gatesim, structure, placement, grid, macros, parasitics, corners, sdc, constrained, exceptions, goals); routing (511 markers), drc (36 markers in 8 judged rules on 36 of 168 windows), lvs (70 traced shorts), slack and electrical open; power and ir stop on the locked `power.macro_mw = 0.0` (`tool:` rows). p12e2's whole run: clocks failed, routing 841, drc 57, lvs 66 | `signoff run signoff/ilkn_port.toml` on p16e1 and p12e2 |
+| Partition setup and hold | met at SS and FF | setup -17.8 ps SS (`tx_ready` into the transmit output word, 29 endpoints), met at TT and FF; hold -15.7 ps FF and -2.6 ps TT (4 endpoints); 66 slew pins at SS (p12e2: setup -42.6 ps, hold met, 31 slew pins) | `signoff run signoff/ilkn_port.toml` on p16e1 |
+| Partition routing | 0 router markers | 522 router markers after the ECO pass's ten rounds (684 after the route stage's ten, 48 min at twelve threads, 19.3 GB peak); sign-off's routing check counts 511, its lvs traces 70 shorts and its deck finds 36 markers in judged rules on the 36 windows that it ran (p12e2: 841, 66 and 57) | `make final-port THREADS=12 PORT_ROUTE_ROUNDS=9` and `signoff run` (p16e1) |
 | Partition static IR drop | 0.5% | 0.629% (VDD) and 0.507% (VSS) at the workload's 86.66 mW, 0.787% and 0.634% at 1.25 times (p6: 0.748% and 0.693%); sign-off's `ir` stops on the locked `power.macro_mw = 0.0` (`tool:` row) | `make power-ir` (p9) |
 | Power at the workload | (no limit; plan estimate 180 mW) | 430.25 mW for the block, 87.27 mW a partition, each macro at its view's power (6.19 mW a buffer macro, 4.50 mW a table) | `make power-ir` (t4 with four partitions of p6) |
-| Partition port-register skew | within 44.4 ps of the mean (plan: 35 ps) | 47.8 ps at SS on p12e2, 39 of 1,357 port registers over (receive pin registers between the slice 1 and 2 macro pairs); sign-off's clocks check fails on that item alone; p11e: 42.7 ps, passed | `signoff run --only slack,electrical,clocks` on p12e2 and p11e |
+| Partition port-register skew | within 44.4 ps of the mean (plan: 35 ps) | 36.2 ps at SS (29.2 TT, 29.0 FF) on p16e1, none of 1,357 port registers over; p12e2: 47.8 ps, failed | `signoff run` on p16e1 and p12e2 |
 | Top global-route overflow | 0 | 751, of which one in the band: 501 on the single tie-low net to every partition's `cfg_addr[1:0]` (each constant pin now gets its own tie cell, not yet run) and 250 on the two trunk branches over the southern partitions (t3: 7,222) | `make route-grt-top` (t6, as t4) |
 | Top routing | 0 router markers | 74 after the flow's twenty rounds (33,448 after the first, 505 after seven; t4: 916 after seven), 88 after the ECO stage | `make route-top eco-top` (t6, t6e) |
 | Top sign-off | SIGNOFF PASS | not finished: on t6e slack (above) and electrical (547 slew pins at SS, worst 871 ps on the unbuffered `test_mode` net) open, clocks passes; on t4 placement, grid, macros, structure, size, parasitics, corners, clocks, sdc, constrained and exceptions pass, power and ir stop on the locked `power.macro_mw = 0.0` (`tool:` rows), levels fails on the partition's run; drc 1,113 markers on 190 windows (t3: 43,041), none of them the V6 spacing faults of t3's grid | `signoff run signoff/ilkn_switch.toml --only ...` on t6e and t4 |
@@ -74,17 +75,16 @@ floorplan figures, the top's drop at the partitions, the hand-off views, power a
 drop under the workload), each seen to fail on its negative case; the hand-off views by `make handoff`.
 
 Open, each with its figure in the table above or in `signoff/pending`:
-- Neither level routes clean. The partition (p12e2) leaves 846 markers after its second ECO pass's
-  ten rounds, under the pin edges of the slice 1 and slice 2 pairs, where every partition so far has
-  left them (p11e: 735). The top on p6's views reaches 74 after twenty rounds (t6) and 88 after its
-  ECO (t6e); its last rounds take ten to twenty minutes each for a few markers.
-- The partition misses setup by 42.6 ps at SS on p12e2 (8 endpoints, slice 2's read addresses
-  through a 135 ps wire); hold is met at every corner. The flow's wire estimates are now fitted to
-  the extraction (plan, section Wire estimates), which took the routed partition before its ECO from
-  -113.9 to -78.0 ps. Each ECO pass still times the nets that it changes without wires, so its repair
-  reads a met design and the route after it moves slack again; the second pass gained hold and total
-  slack, not the worst path.
-- The top was not rebuilt on the views of p9, p11e or p12e2. Its setup misses at the partitions' `tx_ready` (t6e) wait
+- Neither level routes clean. The partition (p16e1) leaves 522 markers after its ECO pass's ten
+  rounds (p12e2: 846); the clusters under slice 1's pin-edge corners are gone with the corner
+  blockages, and most markers now lie in one column at x 115 to 121 um below slice 2's bank 0 pin
+  edge, whose cause was not found. The top on p6's views reaches 74 after twenty rounds (t6) and 88
+  after its ECO (t6e); its last rounds take ten to twenty minutes each for a few markers.
+- The partition misses setup by 17.8 ps at SS on p16e1 (29 endpoints, `tx_ready` into the transmit
+  output word) and hold by 15.7 ps at FF (4 endpoints). Its one ECO pass read the extraction again
+  after each setup repair (plan, section Wire estimates) and took setup from -64.8 ps to -17.4 ps by
+  the flow's timer; the route after the repair moved hold. A second pass was not run on p16e1.
+- The top was not rebuilt on the views of p9, p11e, p12e2 or p16e1. Its setup misses at the partitions' `tx_ready` (t6e) wait
   for a repaired partition; its slew misses on routed band nets wait for a slew repair that sees
   the routed wires, since `repair_design` on the routed top sent rerouted nets round the partitions
   (t6: setup -1069.8 ps) and was taken out of the ECO. The top's placement now buffers `test_mode`
@@ -119,8 +119,8 @@ simulation (`make xcheck`). It takes about 15 minutes on 15 cores.
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` at each level and
 then the own checks (`scan-sim-port`, `scan-sim-top`, `xcheck`, `own-checks`, `ir-partition-pins`,
 `power-ir`) and `handoff`. It takes hours, and the detailed route's default of 40 rounds at the partition and 20
-at the top (8 in the top's ECO, and ten rounds of a whole new route in each of the partition's two
-ECO passes) may take longer still. The top's `signoff run` is started with one job
+at the top (8 in the top's ECO, and ten rounds of a whole new route in the partition's one
+ECO pass) may take longer still. The top's `signoff run` is started with one job
 (`SIGNOFF_TOP_JOBS=1`), since with routing, drc and lvs side by side it outgrew the machine's 47 GB;
 its checks can also run in groups with `--only` and their own `--out`.
 
