@@ -594,6 +594,17 @@ them), and repairs again, up to six times (``PORT_ECO_REPAIRS``). On p12's
 routed database the extraction read again went from -78.0 ps to +0.4 ps over
 six repairs (run record ``2026-12-23-partition-p16``).
 
+Each of the first two passes then routes the whole partition again from its
+guides, which gives every net new wires, so its hold repair, timed on the
+wires that the route replaces, does not last: p16e1 and p16e2 read hold +5.0
+and +5.1 ps at FF before their routes and -15.7 and -20.4 ps after them. The
+third pass (``PORT_ECO_PASSES=3``, the default) repairs on the second pass's
+extraction and routes only the nets that it changed and those that router
+markers name, keeping every other wire; on p16e3 it changed 66 nets, its route
+converged from 8,606 to 337 markers in ten rounds, and hold stayed met
+(+5.1 ps at FF) with setup at -9.5 ps at SS (run record
+``2026-12-23-partition-p16e3-top-t7``).
+
 Clock
 -----
 

@@ -95,6 +95,14 @@ Date       Level       Stage          WNS (ps) TNS (ps)  Hold  Overflow  DRC    
 2026-12-23 ilkn_port   detailed route -64.8    -2,816    -4.6  n/r       684    9,010        `p16 <2026-12-23-partition-p16.rst>`_ (p16, ten rounds; extraction before the ECO)
 2026-12-23 ilkn_port   final          -17.4    -291      -15.7 n/r       522    9,021        `p16 <2026-12-23-partition-p16.rst>`_ (p16e1, one ECO pass)
 2026-12-23 ilkn_port   sign-off       -17.8    -300      -15.7 n/r       511    n/r          `p16 <2026-12-23-partition-p16.rst>`_ (p16e1, whole run)
+2026-12-23 ilkn_port   final          -8.6     -28       -20.4 n/r       485    9,024        `p16e3 and t7 <2026-12-23-partition-p16e3-top-t7.rst>`_ (p16e2, two ECO passes)
+2026-12-23 ilkn_port   sign-off       -8.6     -28       -20.4 n/r       475    n/r          `p16e3 and t7 <2026-12-23-partition-p16e3-top-t7.rst>`_ (p16e2, whole run)
+2026-12-23 ilkn_port   final          -9.5     -18       +5.1  n/r       337    9,026        `p16e3 and t7 <2026-12-23-partition-p16e3-top-t7.rst>`_ (p16e3, third pass routes what it changed)
+2026-12-23 ilkn_port   sign-off       -9.5     -18       +5.1  n/r       322    n/r          `p16e3 and t7 <2026-12-23-partition-p16e3-top-t7.rst>`_ (p16e3, whole run)
+2026-12-23 ilkn_switch global route   -18.8    -116      +5.1  254       n/r    65,895       `p16e3 and t7 <2026-12-23-partition-p16e3-top-t7.rst>`_ (t7, on p16e1)
+2026-12-23 ilkn_switch detailed route -39.4    -3,905    -13.3 n/r       315    65,895       `p16e3 and t7 <2026-12-23-partition-p16e3-top-t7.rst>`_ (t7, eleven rounds)
+2026-12-23 ilkn_switch final          -62.7    -6,636    +3.9  n/r       1,253  65,897       `p16e3 and t7 <2026-12-23-partition-p16e3-top-t7.rst>`_ (t7e)
+2026-12-23 ilkn_switch sign-off       -62.7    -6,646    +3.9  n/r       n/r    n/r          `p16e3 and t7 <2026-12-23-partition-p16e3-top-t7.rst>`_ (t7e, slack, electrical, clocks)
 ========== =========== ============== ======== ========= ===== ========= ====== ============ ==========================
 
 n/r: not reached at that stage (hold is judged after the clock tree, DRC

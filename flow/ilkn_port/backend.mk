@@ -63,15 +63,22 @@ $(PORT)/5_2_route.odb: $(PORT)/5_2_route.hash $(PORT)/5_1_grt.odb
 # PORT_ECO_PASSES=2 repairs the first pass's database once more, on its own extraction. With one
 # repair a pass, timed without the changed nets' wires, the second pass was needed (p11e: +32 ps at
 # the repair, -60.4 ps at sign-off); with the extraction read again after each repair (eco.tcl),
-# one pass took p16 from -64.8 to -17.4 ps at SS, and the second was not run.
+# one pass took p16 from -64.8 to -17.4 ps at SS and the second to -8.6 ps, while hold at FF went
+# to -15.7 and -20.4 ps with each route of the whole partition. The third pass (below) routes only
+# what it changed and met hold: p16e3, setup -9.5 ps at SS, 337 router markers.
 PORT_ECO ?= on
 PORT_ECO_ROUTE ?= all
 PORT_ECO_ROUNDS ?= 9
-PORT_ECO_PASSES ?= 1
+PORT_ECO_PASSES ?= 3
+# A third pass repairs the second's database once more and routes only the nets that it changed and
+# those that router markers name (PORT_ECO3_ROUTE), so that the other wires, on which its hold repair
+# was timed, stay. Each pass that routed the whole partition again moved hold: p16e2 read hold +5.1 ps
+# at FF before its route and -20.4 ps after it.
+PORT_ECO3_ROUTE ?= changed
 # Setup repairs in each ECO pass, each timed on the extraction read again (eco.tcl)
 PORT_ECO_REPAIRS ?= 6
-ifeq ($(filter 1 2,$(PORT_ECO_PASSES)),)
-$(error PORT_ECO_PASSES is '$(PORT_ECO_PASSES)', not 1 or 2)
+ifeq ($(filter 1 2 3,$(PORT_ECO_PASSES)),)
+$(error PORT_ECO_PASSES is '$(PORT_ECO_PASSES)', not 1, 2 or 3)
 endif
 PORT_ECO_VARS = FLOW_BUILD=$(PORT) FLOW_ECO=$(PORT_ECO) FLOW_ECO_ROUTE=$(PORT_ECO_ROUTE) FLOW_ECO_ROUNDS=$(PORT_ECO_ROUNDS) \
 	FLOW_ECO_REPAIRS=$(PORT_ECO_REPAIRS)
@@ -90,10 +97,17 @@ $(PORT)/5_4_eco.odb: $(PORT)/5_4_eco.hash $(PORT)/5_3_eco.odb
 	$(call run,eco-port pass 2,$(PORT_ECO_VARS) FLOW_ECO_IN=5_3_eco FLOW_ECO_OUT=5_4_eco $(OPENROAD) flow/ilkn_port/eco.tcl,$(PORT)/5_4_eco.log)
 	@grep -E "^eco:" $(PORT)/5_4_eco.log | sed 's/^/eco-port pass 2: /'
 
+$(PORT)/5_5_eco.hash: FORCE
+	$(call hash,$(PORT_BACKEND) flow/lib/droute.tcl flow/ilkn_port/eco.tcl flow/ilkn_port/clock_gates.tcl $(PORT_SDC),$(THREADS) $(PORT_ECO) $(PORT_ECO3_ROUTE) $(PORT_ECO_ROUNDS) $(PORT_ECO_REPAIRS))
+
+$(PORT)/5_5_eco.odb: $(PORT)/5_5_eco.hash $(PORT)/5_4_eco.odb
+	$(call run,eco-port pass 3,$(PORT_ECO_VARS) FLOW_ECO_ROUTE=$(PORT_ECO3_ROUTE) FLOW_ECO_IN=5_4_eco FLOW_ECO_OUT=5_5_eco $(OPENROAD) flow/ilkn_port/eco.tcl,$(PORT)/5_5_eco.log)
+	@grep -E "^eco:" $(PORT)/5_5_eco.log | sed 's/^/eco-port pass 3: /'
+
 eco-port: $(PORT)/5_3_eco.odb
 
 # Fill, extraction and the final report, from the last ECO pass's database
-PORT_ROUTED := $(if $(filter 2,$(PORT_ECO_PASSES)),$(PORT)/5_4_eco.odb,$(PORT)/5_3_eco.odb)
+PORT_ROUTED := $(if $(filter 3,$(PORT_ECO_PASSES)),$(PORT)/5_5_eco.odb,$(if $(filter 2,$(PORT_ECO_PASSES)),$(PORT)/5_4_eco.odb,$(PORT)/5_3_eco.odb))
 
 $(PORT)/6_final.hash: FORCE
 	$(call hash,$(PORT_BACKEND) flow/ilkn_port/final.tcl $(PORT_SDC),$(THREADS) $(PORT_ECO_PASSES))

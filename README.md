@@ -12,20 +12,20 @@ calendar tables in the band.
 
 ![Routed top level (t6): four partitions around the band, calendar tables at its ends](runs/pictures/ilkn_switch_route.png)
 
-![Routed partition ilkn_port (p16e1): eight buffer macros along the north edge, paired by slice](runs/pictures/ilkn_port_route_p16e1.png)
+![Routed partition ilkn_port (p16e3): eight buffer macros along the north edge, paired by slice](runs/pictures/ilkn_port_route_p16e3.png)
 
 ## Targets and results
 
 The design is not signed off. The RTL is frozen at commit `877c63a` (see [doc/plan.rst](doc/plan.rst),
 section RTL freeze, which lists the later changes with their reasons: simulation-only code, and one
 register of the partition's BIST engine given a copy for each slice's macro pair). Bench figures come from
-`signoff run --only bench` on the RTL. The partition's timing, routing and clock figures come from
-p16e1: the flow of this commit at twelve threads, with placement blockages under the macros'
-pin-edge corners, a clock stage at global route, ten rounds of detailed routing and one ECO pass
-whose repairs each read the extraction again (run record
-[2026-12-23-partition-p16](runs/2026-12-23-partition-p16.rst)); its other sign-off figures come from
-a whole run on p16e1, beside which the table gives p12e2, the flow of commit 77c8451 with two ECO
-passes (run record [2026-12-23-partition-p12](runs/2026-12-23-partition-p12.rst)).
+`signoff run --only bench` on the RTL. The partition's figures come from
+p16e3: the flow of this commit at twelve threads, with placement blockages under the macros'
+pin-edge corners, a clock stage at global route, ten rounds of detailed routing and three ECO
+passes whose repairs each read the extraction again, the third routing only the nets that it
+changed (run records [2026-12-23-partition-p16](runs/2026-12-23-partition-p16.rst) and
+[2026-12-23-partition-p16e3-top-t7](runs/2026-12-23-partition-p16e3-top-t7.rst)), and from a whole
+sign-off run on it; beside them the table gives p16e1 (one ECO pass) and p16e2 (two).
 Top figures come from runs at eight threads:
 top t6, built on the views of the earlier partition p6 and routed with the flow's twenty rounds
 (run record [2026-12-22-top-t6-and-macro-row](runs/2026-12-22-top-t6-and-macro-row.rst)), and its
@@ -33,7 +33,7 @@ ECO pass t6e, for the top's routing, timing and clock figures; top t4 on partiti
 other top sign-off figures; `make power-ir` on p9 and, for the block, on t4 with four partitions of
 p6; and the own checks on top t3 or t4 with partition p4 where a figure says so. The flow scripts of
 this commit differ from the top's runs where the run records say so (the top's tie cells and
-test-port buffers, which no routed top has yet); the partition's flow is p16e1's, run with
+test-port buffers, which no routed top has yet); the partition's flow is p16e3's, run with
 `THREADS=12 PORT_ROUTE_ROUNDS=9` where the Makefile's defaults are eight threads and 40 rounds. Slow-corner slack rests on
 the macro's typical-only Liberty derated by 10%, so it is an estimate.
 
@@ -44,12 +44,12 @@ the macro's typical-only Liberty derated by 10%, so it is an estimate.
 | Output rate with `tx_ready` high two cycles in three | at least 60% of cycles | 66.67% | bench `test=rate` |
 | Coverage of lines and branches | at least 90% at each level | 99.4% and 99.4% partition, 99.1% and 98.8% top | `signoff run --only coverage` |
 | Memory BIST over all 40 macros | passes, and fails on a faulty macro | passes on RTL and both synthesized netlists; fails with the right status on a faulty buffer macro and a faulty table | bench `test=bist`, `make bench-faults bench-netlist` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL on p16e1, whole run, on the stale pending row `ilkn_port:clocks` alone (the clocks check's figures pass; this commit removes the row, which gives SIGNOFF OPEN): 20 checks pass (among them bench, coverage, mutants, equiv, rtl, gatesim, structure, placement, grid, macros, parasitics, corners, sdc, constrained, exceptions, goals); routing (511 markers), drc (36 markers in 8 judged rules on 36 of 168 windows), lvs (70 traced shorts), slack and electrical open; power and ir stop on the locked `power.macro_mw = 0.0` (`tool:` rows). p12e2's whole run: clocks failed, routing 841, drc 57, lvs 66 | `signoff run signoff/ilkn_port.toml` on p16e1 and p12e2 |
-| Partition setup and hold | met at SS and FF | setup -17.8 ps SS (`tx_ready` into the transmit output word, 29 endpoints), met at TT and FF; hold -15.7 ps FF and -2.6 ps TT (4 endpoints); 66 slew pins at SS (p12e2: setup -42.6 ps, hold met, 31 slew pins) | `signoff run signoff/ilkn_port.toml` on p16e1 |
-| Partition routing | 0 router markers | 522 router markers after the ECO pass's ten rounds (684 after the route stage's ten, 48 min at twelve threads, 19.3 GB peak); sign-off's routing check counts 511, its lvs traces 70 shorts and its deck finds 36 markers in judged rules on the 36 windows that it ran (p12e2: 841, 66 and 57) | `make final-port THREADS=12 PORT_ROUTE_ROUNDS=9` and `signoff run` (p16e1) |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN on p16e3, whole run: 21 checks pass (among them bench, coverage, mutants, equiv, rtl, gatesim, structure, placement, grid, macros, parasitics, corners, clocks, sdc, constrained, exceptions, goals); routing (322 markers), drc (10 markers in 5 judged rules on 36 of 168 windows), lvs (40 traced shorts), slack, electrical and record open; power and ir stop on the locked `power.macro_mw = 0.0` (`tool:` rows). p16e2: routing 475, drc 14, lvs 68; p16e1: 511, 36 and 70 | `signoff run signoff/ilkn_port.toml` on p16e3, p16e2 and p16e1 |
+| Partition setup and hold | met at SS and FF | setup -9.5 ps SS (`u_voq.stream_open` into a slice-3 macro's read address, 3 endpoints), met at TT and FF; hold met at every corner and mode (+5.1 ps FF); 55 slew pins at SS (p16e2: setup -8.6 ps, hold -20.4 ps FF; p16e1: -17.8 ps and -15.7 ps) | `signoff run signoff/ilkn_port.toml` on p16e3 |
+| Partition routing | 0 router markers | 337 router markers after the third ECO pass's ten rounds on the nets that it changed (p16e2: 485, p16e1: 522 after routing the whole partition again; the route stage 684 after ten rounds, 48 min at twelve threads, 19.3 GB peak); sign-off's routing check counts 322, its lvs traces 40 shorts and its deck finds 10 markers in judged rules on the 36 windows that it ran | `make final-port THREADS=12 PORT_ROUTE_ROUNDS=9` and `signoff run` (p16e3) |
 | Partition static IR drop | 0.5% | 0.629% (VDD) and 0.507% (VSS) at the workload's 86.66 mW, 0.787% and 0.634% at 1.25 times (p6: 0.748% and 0.693%); sign-off's `ir` stops on the locked `power.macro_mw = 0.0` (`tool:` row) | `make power-ir` (p9) |
 | Power at the workload | (no limit; plan estimate 180 mW) | 430.25 mW for the block, 87.27 mW a partition, each macro at its view's power (6.19 mW a buffer macro, 4.50 mW a table) | `make power-ir` (t4 with four partitions of p6) |
-| Partition port-register skew | within 44.4 ps of the mean (plan: 35 ps) | 36.2 ps at SS (29.2 TT, 29.0 FF) on p16e1, none of 1,357 port registers over; p12e2: 47.8 ps, failed | `signoff run` on p16e1 and p12e2 |
+| Partition port-register skew | within 44.4 ps of the mean (plan: 35 ps) | 37.6 ps at SS on p16e3, none of 1,357 port registers over (p16e1: 36.2 ps; p12e2: 47.8 ps, failed) | `signoff run` on p16e3, p16e1 and p12e2 |
 | Top global-route overflow | 0 | 751, of which one in the band: 501 on the single tie-low net to every partition's `cfg_addr[1:0]` (each constant pin now gets its own tie cell, not yet run) and 250 on the two trunk branches over the southern partitions (t3: 7,222) | `make route-grt-top` (t6, as t4) |
 | Top routing | 0 router markers | 74 after the flow's twenty rounds (33,448 after the first, 505 after seven; t4: 916 after seven), 88 after the ECO stage | `make route-top eco-top` (t6, t6e) |
 | Top sign-off | SIGNOFF PASS | not finished: on t6e slack (above) and electrical (547 slew pins at SS, worst 871 ps on the unbuffered `test_mode` net) open, clocks passes; on t4 placement, grid, macros, structure, size, parasitics, corners, clocks, sdc, constrained and exceptions pass, power and ir stop on the locked `power.macro_mw = 0.0` (`tool:` rows), levels fails on the partition's run; drc 1,113 markers on 190 windows (t3: 43,041), none of them the V6 spacing faults of t3's grid | `signoff run signoff/ilkn_switch.toml --only ...` on t6e and t4 |
@@ -75,15 +75,17 @@ floorplan figures, the top's drop at the partitions, the hand-off views, power a
 drop under the workload), each seen to fail on its negative case; the hand-off views by `make handoff`.
 
 Open, each with its figure in the table above or in `signoff/pending`:
-- Neither level routes clean. The partition (p16e1) leaves 522 markers after its ECO pass's ten
-  rounds (p12e2: 846); the clusters under slice 1's pin-edge corners are gone with the corner
-  blockages, and most markers now lie in one column at x 115 to 121 um below slice 2's bank 0 pin
-  edge, whose cause was not found. The top on p6's views reaches 74 after twenty rounds (t6) and 88
-  after its ECO (t6e); its last rounds take ten to twenty minutes each for a few markers.
-- The partition misses setup by 17.8 ps at SS on p16e1 (29 endpoints, `tx_ready` into the transmit
-  output word) and hold by 15.7 ps at FF (4 endpoints). Its one ECO pass read the extraction again
-  after each setup repair (plan, section Wire estimates) and took setup from -64.8 ps to -17.4 ps by
-  the flow's timer; the route after the repair moved hold. A second pass was not run on p16e1.
+- Neither level routes clean. The partition (p16e3) leaves 337 markers after its third ECO pass
+  (p16e1: 522, p12e2: 846); the clusters under slice 1's pin-edge corners are gone with the corner
+  blockages, and most markers now lie at the inner edge between x 100 and 140 um, above the
+  `xbar_in_data[100]` to `[130]` pins, and up a column to slice 2's bank 0 pin edge; the cause was
+  not found. The top on p16e1's views (t7) reaches 315 after its route stage's eleven rounds and
+  1,253 after its ECO (t7e), whose route did not converge.
+- The partition misses setup by 9.5 ps at SS on p16e3 (3 endpoints) and meets hold. Its first two
+  ECO passes each routed the whole partition again, which moved hold to -15.7 and -20.4 ps at FF;
+  the third routes only the nets that it changed (plan, section Wire estimates). The slew misses
+  (55 pins at SS) are the BIST compare gates driven from one expected-data register a bit across
+  all four slices.
 - The top was not rebuilt on the views of p9, p11e, p12e2 or p16e1. Its setup misses at the partitions' `tx_ready` (t6e) wait
   for a repaired partition; its slew misses on routed band nets wait for a slew repair that sees
   the routed wires, since `repair_design` on the routed top sent rerouted nets round the partitions
