@@ -1,10 +1,10 @@
-Partition p16e2 and p16e3, top t7 on p16e1's views
-===================================================
+Partition p16e2 and p16e3, tops t7 and t8
+=========================================
 
 This record covers two more ECO passes on p16's routed partition (p16e2, the
 second pass of the stage as it was; p16e3, a third pass that routes only what
 it changed), their sign-off runs, and the top rebuilt for the first time since
-t6, on p16e1's views (t7, with its ECO pass t7e). Partition runs are at twelve
+t6, on p16e1's views (t7, with its ECO pass t7e) and on p16e3's (t8). Partition runs are at twelve
 threads (``THREADS=12 PORT_ROUTE_ROUNDS=9``); the top ran at twelve threads
 with ten route rounds (``TOP_ROUTE_ROUNDS=10``) beside the partition's ECO.
 
@@ -156,6 +156,73 @@ Sign-off on t7e (``--only slack,electrical,clocks``):
   figures give 36.7 ps of clock skew and 511.9 ps of ``clk_core`` arrival at
   SS.
 
+Top t8 on p16e3's views
+-----------------------
+
+``make final-top`` on p16e3's views, as t7 (twelve threads, ten route rounds).
+Floorplan 1 min, placement 5 min, tree 2 min, global route 5 min, detailed
+route 38 min (11.6 GB peak).
+
+- Global route: overflow 250, all of it the two trunk branches on M5 over the
+  southern partitions; setup +6.8 ps at SS (TNS 0), hold +5.3 ps at FF.
+- Detailed route: 36,510, 12,478, 11,627, 2,578, 1,334, 836, 596, 468, 339,
+  284 and 190 markers. On the routed wires setup -45.3 ps at SS (TNS
+  -2,810.6 ps), hold -1.4 ps at FF on one path.
+- ECO: the stage repaired hold (3 cells) and routed again the 80 nets that
+  changed and the 140 that markers named: 5,773, 3,041, 2,860, 2,675, 2,613,
+  2,528, 2,492, 2,450 and 2,420 markers over nine rounds. The stage then
+  stopped with a Tcl error, because its script (``flow/ilkn_switch/eco.tcl``)
+  was changed on disk while it ran, and left no database. Its route was not
+  converging either way.
+- The ECO stage now has a switch, ``TOP_ECO=off``, which passes the routed
+  database on unrepaired and says so in its report. t8's final database was
+  made with it (``make final-top TOP_ECO=off``), so it is the route stage's:
+  190 markers, setup -45.3 ps at SS, hold -1.4 ps at FF.
+
+Sign-off on t8 (``--only slack,electrical,clocks`` and, in a run of its own,
+``--only routing,drc``):
+
+- slack: setup -45.3 ps at SS in func, inside ``u_bridge_core``
+  (``pending_table[1]`` into ``ack_rdata[4]``, both on one leaf of the band's
+  west tree, 872 ps of logic; 174 of 15,818 endpoints, -2,805 ps in all);
+  hold -1.4 ps at FF in both modes on one scan input
+  (``u_fc_map.g_rx[3].u_rx_calendar.ignored_count[9]``); met at TT. No
+  partition ``tx_ready`` path misses.
+- electrical: 559 pins over the slew limit at SS (44 at TT, 60 at FF), worst
+  446.5 ps at a receive calendar register's scan input.
+- clocks: passes (16 of 16 items): port-register skew 9.6 ps at SS on
+  ``clk_core`` and 3.7 ps on ``clk_fabric``, clock skew 28.2 ps, ``clk_core``
+  arrival 509.2 ps at SS, clock slew 21.6 ps at TT.
+- routing: 190 markers (122 shorts, 102 of them on M3; 26 M3 spacing; 36 not
+  rectangular on M4 to M6, on the clock root and trunk nets); 64 of them lie
+  in the band at x 170 to 180 um, y 90 to 120 um.
+- drc: 25 markers in 5 judged rules on the 190 of 946 windows that the deck
+  ran (M5.AUX.3 10, M4.W.3 8, M6.W.3 3, M5.W.3 2, M6.AUX.3 2; t4: 1,113 in 19
+  rules), in a run of 40 minutes beside routing.
+
+The own flat checks on t8 with p16e3 (``make flat-timing flat-clocks`` on
+these two sign-off runs' layouts and extraction):
+
+- flat-timing: setup -46.6 ps at SS in func (TNS -3,044 ps), hold -1.4 ps at
+  FF in both modes; scan_shift at SS passes; the 20 scan inputs reach their 20
+  chain heads. Its negative case failed as it must.
+- flat-clocks: ``clk_core`` insertion 641.5 ps at SS against 600 (t4 with p4:
+  594.2), skew 188.4 ps (141.9 over the registers alone) against 100, port
+  registers 46.9 ps against 35; at FF 444.5 ps, 151.0 ps and 36.1 ps.
+  ``clk_fabric``: skew 276.0 ps with the tables' write clocks (7.3 ps over
+  the registers alone), port registers 3.7 ps. Its negative case failed as
+  it must.
+
+================================ ============== ============== ==============
+Top (sign-off, SS unless named)  t6e (p6)       t7e (p16e1)    t8 (p16e3)
+================================ ============== ============== ==============
+Setup                            -91.2 ps       -62.7 ps       -45.3 ps
+Failing setup endpoints          169            166            174
+Hold at FF                       met            met            -1.4 ps
+Slew pins over                   547            619            559
+Router markers                   88 (flow)      1,253 (flow)   190
+================================ ============== ============== ==============
+
 Whole sign-off runs of the partition
 ------------------------------------
 
@@ -206,9 +273,13 @@ Not done
 - The top's trunk branches still overflow on M5 over the southern partitions,
   the west branch arrives late on the routed wires, and the top ECO's route did
   not converge.
-- The top was not rebuilt on p16e3's views in this record.
+- The top's ECO does not converge in its route on t7 and t8 and is switched
+  off for t8; the top's setup (-45.3 ps in ``u_bridge_core``), its slew
+  misses and its router markers were not repaired, and no whole run of the
+  top was made.
 
-Pictures: ``runs/pictures/ilkn_port_route_p16e3.png`` and
-``runs/pictures/ilkn_switch_route_t7e.png`` (``flow/lib/pictures.tcl`` on the
-final databases), ``runs/pictures/ilkn_switch_congestion_t7.png`` (t7's
-global route).
+Pictures: ``runs/pictures/ilkn_port_route_p16e3.png``,
+``runs/pictures/ilkn_switch_route_t7e.png`` and
+``runs/pictures/ilkn_switch_route_t8.png`` (``flow/lib/pictures.tcl`` on the
+final databases), ``runs/pictures/ilkn_switch_congestion_t7.png`` and
+``ilkn_switch_congestion_t8.png`` (the global routes).

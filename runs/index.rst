@@ -103,6 +103,10 @@ Date       Level       Stage          WNS (ps) TNS (ps)  Hold  Overflow  DRC    
 2026-12-23 ilkn_switch detailed route -39.4    -3,905    -13.3 n/r       315    65,895       `p16e3 and t7 <2026-12-23-partition-p16e3-top-t7.rst>`_ (t7, eleven rounds)
 2026-12-23 ilkn_switch final          -62.7    -6,636    +3.9  n/r       1,253  65,897       `p16e3 and t7 <2026-12-23-partition-p16e3-top-t7.rst>`_ (t7e)
 2026-12-23 ilkn_switch sign-off       -62.7    -6,646    +3.9  n/r       n/r    n/r          `p16e3 and t7 <2026-12-23-partition-p16e3-top-t7.rst>`_ (t7e, slack, electrical, clocks)
+2026-12-23 ilkn_switch global route   +6.8     0         +5.3  250       n/r    65,879       `p16e3 and t7 <2026-12-23-partition-p16e3-top-t7.rst>`_ (t8, on p16e3)
+2026-12-23 ilkn_switch detailed route -45.3    -2,811    -1.4  n/r       190    65,879       `p16e3 and t7 <2026-12-23-partition-p16e3-top-t7.rst>`_ (t8, eleven rounds)
+2026-12-23 ilkn_switch final          -45.3    -2,811    -1.4  n/r       190    65,879       `p16e3 and t7 <2026-12-23-partition-p16e3-top-t7.rst>`_ (t8, TOP_ECO=off)
+2026-12-23 ilkn_switch sign-off       -45.3    -2,805    -1.4  n/r       190    n/r          `p16e3 and t7 <2026-12-23-partition-p16e3-top-t7.rst>`_ (t8, slack, electrical, clocks, routing, drc)
 ========== =========== ============== ======== ========= ===== ========= ====== ============ ==========================
 
 n/r: not reached at that stage (hold is judged after the clock tree, DRC

@@ -56,12 +56,16 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash $(TOP)/5_1_grt.odb
 # Routing rounds after the repair. The router's last rounds on the top take about ten minutes each
 # for a few markers (t6: 152 to 123 in three), so the ECO stops earlier than the route.
 TOP_ECO_ROUNDS ?= 8
+# TOP_ECO=off passes the routed database on unrepaired (flow/ilkn_switch/eco.tcl says why). It is the
+# default since the stage's route did not converge on t7 or t8; TOP_ECO=on repairs hold and routes
+# again the nets that it changed.
+TOP_ECO ?= off
 
 $(TOP)/5_3_eco.hash: FORCE
-	$(call hash,$(TOP_BACKEND) flow/lib/droute.tcl flow/ilkn_switch/eco.tcl $(TOP_SDC),$(THREADS) $(TOP_ECO_ROUNDS))
+	$(call hash,$(TOP_BACKEND) flow/lib/droute.tcl flow/ilkn_switch/eco.tcl $(TOP_SDC),$(THREADS) $(TOP_ECO_ROUNDS) $(TOP_ECO))
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.hash $(TOP)/5_2_route.odb
-	$(call run,eco-top,FLOW_BUILD=$(TOP) FLOW_PORT=$(PORT) FLOW_ROUTE_ROUNDS=$(TOP_ECO_ROUNDS) $(OPENROAD) flow/ilkn_switch/eco.tcl,$(TOP)/5_3_eco.log)
+	$(call run,eco-top,FLOW_BUILD=$(TOP) FLOW_PORT=$(PORT) FLOW_ECO=$(TOP_ECO) FLOW_ROUTE_ROUNDS=$(TOP_ECO_ROUNDS) $(OPENROAD) flow/ilkn_switch/eco.tcl,$(TOP)/5_3_eco.log)
 	@grep -E "^eco:" $(TOP)/5_3_eco.log | sed 's/^/eco-top: /'
 	@sed 's/^/eco-top: /' $(TOP)/5_3_eco.rpt
 

@@ -39,6 +39,21 @@ foreach corner $corners {
 }
 report_slack before
 
+# TOP_ECO=off passes the routed database on unrepaired and says so. On t7 the stage's route of the
+# 165 changed and 164 marker nets went from 315 to 1,253 markers in eight rounds and took setup from
+# -39.4 to -62.7 ps at SS, and on t8 from 190 to 2,420 markers after nine rounds; t8's route stage
+# left one hold path (-1.4 ps at FF).
+if {$::env(FLOW_ECO) eq "off"} {
+    puts "eco: not run, switched off (TOP_ECO=off)"
+    file copy -force $build/5_2_route.rpt $build/5_3_eco.rpt
+    set handle [open $build/5_3_eco.rpt a]
+    puts $handle "eco_not_run switched_off"
+    close $handle
+    write_db $build/5_3_eco.odb
+    exit
+}
+if {$::env(FLOW_ECO) ne "on"} { error "eco: FLOW_ECO is '$::env(FLOW_ECO)', not on or off" }
+
 # Repair needs a routed database whose nets all connect: the incremental global route rebuilds each
 # touched net from its wires, and a net cut by open markers stops it (RSZ-0074). Above this many router
 # markers the stage passes the routed database on unrepaired and says so in its log and report.

@@ -26,14 +26,13 @@ passes whose repairs each read the extraction again, the third routing only the 
 changed (run records [2026-12-23-partition-p16](runs/2026-12-23-partition-p16.rst) and
 [2026-12-23-partition-p16e3-top-t7](runs/2026-12-23-partition-p16e3-top-t7.rst)), and from a whole
 sign-off run on it; beside them the table gives p16e1 (one ECO pass) and p16e2 (two).
-Top figures come from runs at eight threads:
-top t6, built on the views of the earlier partition p6 and routed with the flow's twenty rounds
-(run record [2026-12-22-top-t6-and-macro-row](runs/2026-12-22-top-t6-and-macro-row.rst)), and its
-ECO pass t6e, for the top's routing, timing and clock figures; top t4 on partition p4's views for the
-other top sign-off figures; `make power-ir` on p9 and, for the block, on t4 with four partitions of
-p6; and the own checks on top t3 or t4 with partition p4 where a figure says so. The flow scripts of
-this commit differ from the top's runs where the run records say so (the top's tie cells and
-test-port buffers, which no routed top has yet); the partition's flow is p16e3's, run with
+Top figures come from top t8, built on p16e3's views at twelve threads with ten route rounds and
+its ECO stage switched off (`TOP_ECO=off`, run record
+[2026-12-23-partition-p16e3-top-t7](runs/2026-12-23-partition-p16e3-top-t7.rst)), for the top's
+global route, routing, timing and clock figures; top t4 on partition p4's views for the other top
+sign-off figures; `make power-ir` on p9 and, for the block, on t4 with four partitions of p6; and
+the own checks on top t3 or t4 with partition p4 where a figure says so. The top was built with
+`THREADS=12 PORT_ROUTE_ROUNDS=9 TOP_ROUTE_ROUNDS=10 TOP_ECO=off`; the partition's flow is p16e3's, run with
 `THREADS=12 PORT_ROUTE_ROUNDS=9` where the Makefile's defaults are eight threads and 40 rounds. Slow-corner slack rests on
 the macro's typical-only Liberty derated by 10%, so it is an estimate.
 
@@ -50,13 +49,13 @@ the macro's typical-only Liberty derated by 10%, so it is an estimate.
 | Partition static IR drop | 0.5% | 0.629% (VDD) and 0.507% (VSS) at the workload's 86.66 mW, 0.787% and 0.634% at 1.25 times (p6: 0.748% and 0.693%); sign-off's `ir` stops on the locked `power.macro_mw = 0.0` (`tool:` row) | `make power-ir` (p9) |
 | Power at the workload | (no limit; plan estimate 180 mW) | 430.25 mW for the block, 87.27 mW a partition, each macro at its view's power (6.19 mW a buffer macro, 4.50 mW a table) | `make power-ir` (t4 with four partitions of p6) |
 | Partition port-register skew | within 44.4 ps of the mean (plan: 35 ps) | 37.6 ps at SS on p16e3, none of 1,357 port registers over (p16e1: 36.2 ps; p12e2: 47.8 ps, failed) | `signoff run` on p16e3, p16e1 and p12e2 |
-| Top global-route overflow | 0 | 751, of which one in the band: 501 on the single tie-low net to every partition's `cfg_addr[1:0]` (each constant pin now gets its own tie cell, not yet run) and 250 on the two trunk branches over the southern partitions (t3: 7,222) | `make route-grt-top` (t6, as t4) |
-| Top routing | 0 router markers | 74 after the flow's twenty rounds (33,448 after the first, 505 after seven; t4: 916 after seven), 88 after the ECO stage | `make route-top eco-top` (t6, t6e) |
-| Top sign-off | SIGNOFF PASS | not finished: on t6e slack (above) and electrical (547 slew pins at SS, worst 871 ps on the unbuffered `test_mode` net) open, clocks passes; on t4 placement, grid, macros, structure, size, parasitics, corners, clocks, sdc, constrained and exceptions pass, power and ir stop on the locked `power.macro_mw = 0.0` (`tool:` rows), levels fails on the partition's run; drc 1,113 markers on 190 windows (t3: 43,041), none of them the V6 spacing faults of t3's grid | `signoff run signoff/ilkn_switch.toml --only ...` on t6e and t4 |
-| Top setup and hold | met at SS and FF | setup -91.2 ps SS in func, all at the partitions' `tx_ready` inputs (p6's view, whose own paths were not repaired), -1.9 ps TT; hold met at every corner and mode | `signoff run signoff/ilkn_switch.toml --only slack,electrical,clocks` on t6e |
+| Top global-route overflow | 0 | 250, all of it on the two clock trunk branches on M5 over the southern partitions, where the partitions leave no capacity (t6: 751, of which 501 on one tie-low net, now a tie cell for each constant pin; t3: 7,222) | `make route-grt-top` (t8) |
+| Top routing | 0 router markers | 190 after the route stage's eleven rounds (36,510 after the first; 38 min at twelve threads, 11.6 GB peak), 122 of them shorts, 36 on the clock root and trunk nets; sign-off's routing check counts 190. The ECO stage's route did not converge (t7: 315 to 1,253; t8: 190 to 2,420 after nine rounds) and is off for t8 | `make final-top TOP_ECO=off` and `signoff run --only routing` (t8) |
+| Top sign-off | SIGNOFF PASS | not finished: on t8 slack, electrical and routing open, clocks passes (port-register skew 9.6 ps at SS), drc 25 markers in 5 judged rules on 190 of 946 windows (t4: 1,113 in 19); on t4 placement, grid, macros, structure, size, parasitics, corners, clocks, sdc, constrained and exceptions pass, power and ir stop on the locked `power.macro_mw = 0.0` (`tool:` rows), levels fails on the partition's run | `signoff run signoff/ilkn_switch.toml --only ...` on t8 and t4 |
+| Top setup and hold | met at SS and FF | setup -45.3 ps SS in func inside the AHB bridge's core side (`u_bridge_core`, 174 endpoints), met at TT; hold -1.4 ps FF on one scan input; 559 slew pins at SS; no partition `tx_ready` path misses (t6e on p6's view: -91.2 ps there) | `signoff run signoff/ilkn_switch.toml --only slack,electrical,clocks` on t8 |
 | Top static IR drop | 1.9% on the top, 2.4% with the partition | 1.80% on the top's metal at the partitions' pins (VSS), 2.94% with the partition's own 1.14%; sign-off's `ir` reads 9.06%, where its analysis draws each partition's whole current at the middle of its pin shapes (`tool:` row) | `make ir-partition-pins` (t3 with p4) |
-| Flat timing of the assembled block | met at SS and FF | setup -86.7 ps SS inside the partitions; hold -11.1 ps FF in func; the scan-input paths are excepted in func, proven by `scan-inputs` | `make flat-timing` (t4 with p4) |
-| Flat clock insertion and skew; port registers | 600 ps and 100 ps; 35 ps | insertion 594.2 ps SS; skew 110.7 ps over the registers; port registers 66.8 ps SS | `make flat-clocks` (t4 with p4) |
+| Flat timing of the assembled block | met at SS and FF | setup -46.6 ps SS in func (TNS -3,044 ps), hold -1.4 ps FF in both modes; scan_shift met at SS; the scan-input paths are excepted in func, proven by `scan-inputs` (t4 with p4: setup -86.7 ps inside the partitions) | `make flat-timing` (t8 with p16e3) |
+| Flat clock insertion and skew; port registers | 600 ps and 100 ps; 35 ps | insertion 641.5 ps SS (t4 with p4: 594.2); skew 141.9 ps over the registers (188.4 ps with the macros, which are clocked early by design); port registers 46.9 ps SS | `make flat-clocks` (t8 with p16e3) |
 | SLVT share of cells | at most 35% | 0.34% of the assembled block | `make own-checks` (t3 with p4) |
 | Scan shift through every chain | all chains shift | 20 chains, 39,410 flops | `make scan-sim-top` (t3) |
 | Partition starting utilization | 54% | 53.7% | `make floorplan-figures` |
@@ -69,7 +68,7 @@ Closed: the RTL of both levels, frozen, with twelve bench runs, coverage and mut
 levels in CI (30 of 30 mutants caught at the top); memory BIST shown to find stuck-at, address and
 coupling faults on RTL and netlists; the four-state simulation; the flow to GDS at both levels as
 make stages, with a routed-database ECO stage at each level; the top's band (global-route overflow
-from 7,222 to one gcell in the band, and a top that converges in detailed routing); the top grid's V6 cut pitch (no V6 spacing fault left in t4's deck run);
+from 7,222 to none in the band on t8, and a top route stage that converges to 190 markers in eleven rounds); the top grid's V6 cut pitch (no V6 spacing fault left in t4's deck run);
 the own checks (scan shift, flat timing with its proven scan-input exception, flat clocks, SLVT,
 floorplan figures, the top's drop at the partitions, the hand-off views, power and the partition's
 drop under the workload), each seen to fail on its negative case; the hand-off views by `make handoff`.
@@ -86,11 +85,13 @@ Open, each with its figure in the table above or in `signoff/pending`:
   the third routes only the nets that it changed (plan, section Wire estimates). The slew misses
   (55 pins at SS) are the BIST compare gates driven from one expected-data register a bit across
   all four slices.
-- The top was not rebuilt on the views of p9, p11e, p12e2 or p16e1. Its setup misses at the partitions' `tx_ready` (t6e) wait
-  for a repaired partition; its slew misses on routed band nets wait for a slew repair that sees
-  the routed wires, since `repair_design` on the routed top sent rerouted nets round the partitions
-  (t6: setup -1069.8 ps) and was taken out of the ECO. The top's placement now buffers `test_mode`
-  (tried at placement only).
+- The top (t8, on p16e3's views) misses setup by 45.3 ps at SS inside `u_bridge_core` (+6.8 ps
+  at global route) and hold by 1.4 ps at FF on one path, with 559 slew pins at SS. Its ECO stage
+  does not repair setup or slew (`repair_design` on the routed top sent rerouted nets round the
+  partitions on t6) and its route of the changed nets did not converge on t7 or t8, so t8's final
+  database is the route stage's (`TOP_ECO=off`). The clock trunk's branches still overflow on M5
+  over the southern partitions, and on t7 the band's west tap arrived 62 ps after the east one on
+  the routed wires.
 - No whole `signoff run` of the top has finished on this machine; its checks run in groups with
   `--only` and their own `--out`. Its lvs stays a `tool:` row, last seen running out of memory on
   t3's layout with 6,942 traced shorts, and was not tried again on a layout that is still not clean.
@@ -102,8 +103,8 @@ Open, each with its figure in the table above or in `signoff/pending`:
   1.6d, tried again on p6 in this pass, `tool:` rows). `make power-ir` stands in with the workload's
   power and the partition's drop, which misses 0.5% (0.629% on p9, worst among the receive pins'
   input and hold buffers between the macros of slice 0).
-- Flat register skew and port-register skew miss at the assembled block (insertion now meets
-  600 ps on t4); the clock trunk was not replanned.
+- Flat insertion (641.5 ps on t8 with p16e3; 594.2 ps on t4 with p4), flat register skew and
+  port-register skew miss at the assembled block; the clock trunk was not replanned.
 - The band's table BIST writes all rows before it reads them, so an address fault that copies
   a write into a higher row goes unseen (documented in [doc/verification.rst](doc/verification.rst)).
 
@@ -121,8 +122,10 @@ simulation (`make xcheck`). It takes about 15 minutes on 15 cores.
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` at each level and
 then the own checks (`scan-sim-port`, `scan-sim-top`, `xcheck`, `own-checks`, `ir-partition-pins`,
 `power-ir`) and `handoff`. It takes hours, and the detailed route's default of 40 rounds at the partition and 20
-at the top (8 in the top's ECO, and ten rounds of a whole new route in the partition's one
-ECO pass) may take longer still. The top's `signoff run` is started with one job
+at the top (with the partition's three ECO passes: ten rounds each of a whole new route in the
+first two and of the changed nets in the third; the top's ECO is off by default, `TOP_ECO=off`)
+may take longer still. The reference runs used `THREADS=12 PORT_ROUTE_ROUNDS=9
+TOP_ROUTE_ROUNDS=10`. The top's `signoff run` is started with one job
 (`SIGNOFF_TOP_JOBS=1`), since with routing, drc and lvs side by side it outgrew the machine's 47 GB;
 its checks can also run in groups with `--only` and their own `--out`.
 
@@ -139,7 +142,7 @@ route-grt-top route-top eco-top final-top bumps-top` for the top. Each stage sav
 `build/` and is redone only when the content of its inputs changes. `make pictures pictures-routed`
 draws the layouts, `make ir-maps` the static drop of each level from its sign-off run,
 `make partition-traffic` the partition's nets across its cut lines and its fill per bin,
-`python3 scripts/marker_bins.py build/ilkn_port/5_3_eco_drc.rpt` a route's markers per bin, and
+`python3 scripts/marker_bins.py build/ilkn_port/5_5_eco_drc.rpt` a route's markers per bin, and
 `tb/run.sh [run ...]` builds the bench in Verilator and runs it, `make bench-faults` runs the BIST
 fault cases on RTL and `make bench-netlist` on both synthesized netlists.
 
