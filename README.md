@@ -10,7 +10,7 @@ port partition `ilkn_port` is hardened once and placed four times around the top
 band. The block has 40 two-port 128x64 macros: eight buffer macros in each partition and the eight
 calendar tables in the band.
 
-![Routed top level (t6): four partitions around the band, calendar tables at its ends](runs/pictures/ilkn_switch_route.png)
+![Routed top level (t8): four partitions around the band, calendar tables at its ends](runs/pictures/ilkn_switch_route_t8.png)
 
 ![Routed partition ilkn_port (p16e3): eight buffer macros along the north edge, paired by slice](runs/pictures/ilkn_port_route_p16e3.png)
 
