@@ -211,8 +211,11 @@ the four partitions' ``cfg_addr[1:0]`` pins (500), which crosses the
 partitions where no track is free below M7, and the two clock-trunk branches
 over the southern partitions (250), which the global router puts on M5
 while the detailed router takes them on M7. The top's placement now gives
-each constant pin a tie cell of its own. R7 stays open until the overflow
-is zero. The ``size`` check passes at both levels on the synthesized
+each constant pin a tie cell of its own. In t8 (run record
+``2026-12-23-partition-p16e3-top-t7``) the tie-low net's overflow is gone
+and no overflow is left in the band; all 250 gcells that remain lie on the
+two trunk branches over the southern partitions. R7 stays open until the
+overflow is zero. The ``size`` check passes at both levels on the synthesized
 netlists (38,406 cells in the partition, 36,901 at the top, R14).
 
 The partition's full sign-off run (run record
@@ -226,7 +229,11 @@ pulls the leaves of the latest port registers forward after the tree, which
 brings them within 43.6 ps at SS in its sign-off run (run record
 ``2026-12-21-band-and-pins``), still short of the plan's 35 ps. p11e passed
 at 42.7 ps; p12e2, placed with the fitted wire figures, reads 47.8 ps at SS
-and fails the item again (run record ``2026-12-23-partition-p12``). Hold is met at every corner,
+and fails the item again (run record ``2026-12-23-partition-p12``). p16e1 and
+p16e3 pass at 36.2 and 37.6 ps (run records ``2026-12-23-partition-p16`` and
+``2026-12-23-partition-p16e3-top-t7``); at the assembled block, t8 with p16e3,
+the flat script reads 46.9 ps at SS against the plan's 35 ps, so R9 stays
+open there. Hold is met at every corner,
 macro inputs included (R15), with the macros clocked 83 to 127 ps ahead of
 the registers at SS at global route; setup misses by 120.7 ps into the
 macros' write data, on the unrepaired route. The top's sign-off run and the
