@@ -5,7 +5,7 @@ NETLIST_BENCH_DIR ?= $(BUILD)/netlist_bench
 NETLIST_BENCH_JOBS ?= 2
 NETLIST_BENCH_SEEDS ?= 1 2 3
 
-.PHONY: bench-faults bench-netlist
+.PHONY: bench-faults bench-netlist bench-read-select
 
 # The BIST run of design.json's bench, with its faults in one partition's buffer and in one table
 BIST_FAULT_RUN := $(shell python3 -c 'import json; print(next(entry for entry in json.load(open("design.json"))["bench"]["plusargs"] if entry.startswith("+test=bist ")))')
@@ -37,3 +37,8 @@ bench-netlist: $(PORT)/1_synth.v $(TOP)/1_synth.v
 	  --work $(NETLIST_BENCH_DIR) --jobs $(NETLIST_BENCH_JOBS) $(foreach seed,$(NETLIST_BENCH_SEEDS),--seed $(seed)) \
 	  --run "+test=bist" --run "$(BIST_FAULT_RUN)" --fail "+test=bist +bist_expect=420" \
 	  --fail "+test=bist +mem_fault2=u_fc_table5:alias:100:20 +bist_expect=420"
+
+# The bridge core's read_select assertion, on which the top's two-cycle path from read_select into
+# ack_rdata rests, shown to stop the config run on a copy of the RTL that moves read_select early
+bench-read-select:
+	READ_SELECT_BUILD=$(BUILD)/read_select tb/read_select_negative.sh

@@ -220,4 +220,33 @@ module switch_cfg_bridge_core (
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks off until the first reset, because every flop starts at a random value
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // Check the two-cycle path from read_select into ack_rdata.
+  // IDLE sets read_select beside read_enable, the table reads at the next edge, and WAIT_READ takes the selected word into
+  // ack_rdata at the edge after that. The top's functional constraints give the path two core periods on this ground
+  // (constraints/ilkn_switch/func.sdc), so read_select must not change at the edge before ack_rdata takes the table word.
+  logic [7:0][1:0] read_select_last;
+
+  always_ff @(posedge clk) begin
+    read_select_last <= read_select;
+    if (checks_on && !reset && state == WAIT_READ && read_data_valid) begin
+      assert (read_select == read_select_last)
+        else $error("switch_cfg_bridge_core: read_select changed one edge before ack_rdata took the table word");
+    end
+  end
+`endif
+
 endmodule
