@@ -610,20 +610,38 @@ Clock
 
 ``clk_core`` enters at the southwest corner. The trunk runs east along the
 south margin to a split below the channel between ``u_port2`` and
-``u_port3``, along the margin to below each pair of partition clock pins, and
-north on M7 over the southern partitions into the band. There one buffer
-drives the clock pins of the partition pair above and below, and one tap
-feeds the band's tree on that side. The path from the root to a partition
-pin is 384 um. Trunk buffers are placed by script at a fixed pitch along the
-route, on a double-width, double-spacing rule.
+``u_port3``. Two branches run along the margin to below each pair of
+partition clock pins and north on M7 over the southern partitions into the
+band, where one buffer drives the clock pins of the partition pair above and
+below. The path from the root to a partition pin is 384 um. A third branch
+runs north up the channel from the split to one tap at the band's middle,
+which feeds one tree for all of the band's registers. Trunk buffers are
+placed by script at a fixed pitch along the route, on a double-width,
+double-spacing rule.
+
+Until t9 the band had a tap at each side branch and a tree for each half.
+The two trees shared no clock path below the split, so every path between
+the halves (the arbiter's grants, the bridge's read-back) paid the 5% derates
+on about 420 ps of clock path at each end, and the routed trees' means stood
+20 ps apart at SS: t9 missed setup by 42.7 ps in ``u_arbiter`` with 88.7 ps
+of skew between the trees (run record ``2026-12-24-band-tree``). With one
+tree, two band registers share their clock path down to the tree's root.
 
 The first trunk ran up the channel and along the middle of the band. While
 the band overflows, the global router drops the rule from trunk nets in the
 band one at a time and restarts its overflow rounds after each (run record
-``2026-12-21-top-back-end``), so no trunk net runs along the band now. The
-band's trees are balanced to the partition pins plus the partitions' own
-latency, which the flow reads from their Liberty views. The tables' read
-clocks hang on the band taps ahead of the band's registers.
+``2026-12-21-top-back-end``), so no trunk net runs along the band: the
+centre branch ends at the tap, and the band's tree and the chains to the
+tables have no rule. The band's tree is balanced to the partition pins plus
+the partitions' own latency, which the flow reads from their Liberty views,
+by delay buffers ahead of the tap or of the partition pins. The tree stage
+balances on its placement estimate; the global route stage reads the offset
+again on a global route of the tree stage's database in a session of its
+own, and takes buffers out of the chain ahead of the tap (or puts them in)
+before its own route. The tables' read clocks hang on a chain of trunk
+buffers from the tap to each end of the band, with delay buffers ahead of
+each end's read buffer so that the tables are clocked about 50 ps ahead of
+the band's registers at SS.
 
 ============================================== ===========
 Budget                                         Limit
@@ -754,6 +772,11 @@ partitions          pins and band cells, with the
 Hand-off views      each view's port arcs within      ``handoff``
                     1 ps of the routed database,
                     SS and FF
+Read select         the bridge core's assertion stops ``bench-read-select``
+                    the config run on a core that
+                    moves ``read_select`` at the
+                    edge before ``ack_rdata`` takes
+                    the table word
 =================== ================================= =============================================
 
 Flat timing excepts in func exactly the paths from the ``scan_in`` ports to
@@ -761,6 +784,19 @@ the SI pins that they reach, since those pins carry data only while
 ``scan_en`` is high. The cell's Liberty also gives SI an unconditional setup
 and hold check, which the case analysis on SE does not remove. The
 ``scan-inputs`` proof runs on the same netlists before the exception is read.
+
+The top's functional constraints give the bridge's table read-back two core
+periods from ``read_select`` into ``ack_rdata``'s data pins, and keep its hold
+check on the launch edge. The bridge core sets ``read_select`` in IDLE beside
+``read_enable``, the table reads at the next edge, and WAIT_READ takes the
+selected word at the edge after that, so the select never changes at the edge
+before it is taken. An assertion in ``switch_cfg_bridge_core`` checks exactly
+that in every RTL bench run, and ``bench-read-select`` shows it stopping the
+config run on a copy of the RTL whose bridge moves the select one edge early.
+The table's own read data keeps its one-cycle check. Before the exception the
+path set the top's worst setup slack: -61.0 ps at SS on t9, from
+``read_select[7]`` beside the east end's table through the read-back OR into
+``ack_rdata[13]`` at the west end.
 
 The starting utilization may fall up to 1.5 points below 54% because the
 outline is rounded up to whole rows and tracks. The flat checks read the

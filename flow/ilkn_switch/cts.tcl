@@ -14,19 +14,6 @@ set db [ord::get_db]
 # Estimate clock wires on M5, which the platform's clock figure overstates by more than twice
 set_wire_rc -clock -layer M5
 
-# Add one buffer at a place, fed by a net, and return its output net
-proc add_clock_buffer {name cell x y input_net} {
-    global block db
-    set inst [odb::dbInst_create $block [$db findMaster $cell] $name]
-    set output_net [odb::dbNet_create $block ${name}_net]
-    $output_net setSigType CLOCK
-    [$inst findITerm A] connect $input_net
-    [$inst findITerm Y] connect $output_net
-    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $inst setPlacementStatus PLACED
-    return $output_net
-}
-
 # Run a buffer chain along a path of points, evenly spaced at no more than the trunk pitch, and
 # return the last net. The path's own end has the next stage's buffer, so none is put there.
 proc add_trunk {prefix input_net points} {
@@ -54,12 +41,6 @@ proc add_trunk {prefix input_net points} {
         set net [add_clock_buffer ${prefix}_$index $trunk_cell $x $y $net]
     }
     return $net
-}
-
-# Centre of a box in microns
-proc centre_of {box} {
-    list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Take the tables' clock pins off both clocks, so that the tree builder puts them on no tree
@@ -90,7 +71,8 @@ puts [format "clock: trunk from %.1f %.1f to a split at %.1f %.1f, branches up x
 
 # Keep the flops and the partitions' pins aside, then build the trunk from the root pin. It runs in the
 # south margin to a split below the channel, then west and east to below each pair of partition clock
-# pins, and north on M7 over the southern partition into the band.
+# pins, and north on M7 over the southern partition into the band, and a third branch runs north up the
+# channel from the split to the band's middle.
 set partition_pins {}
 foreach port {0 1 2 3} {
     dict set partition_pins $port [[$block findInst u_port$port] findITerm clk_core]
@@ -104,20 +86,23 @@ set split_net [add_trunk trunk_south $root_net [list $root_x $trunk_margin_y $ch
 set split_net [add_clock_buffer trunk_split $trunk_cell $channel_x $trunk_margin_y $split_net]
 set west_net [add_clock_buffer trunk_west $trunk_cell $west_pin_x $trunk_margin_y $split_net]
 set east_net [add_clock_buffer trunk_east $trunk_cell $east_pin_x $trunk_margin_y $split_net]
+set centre_net [add_clock_buffer trunk_centre $trunk_cell $channel_x $trunk_margin_y $split_net]
 
-# Drive each pair of partition pins, and the band's halves, from the tops of the branches
-set tap_nets {}
+# Drive each pair of partition pins from the tops of the side branches, and the whole band from one tap
+# at its middle. With a tap for each half (t9), the two halves' trees shared no clock path below the
+# trunk's split: the arbiter's and the bridge's paths between the halves paid the derates on about
+# 420 ps of clock path on each side, and the routed trees' means stood 20 ps apart at SS (west 514.8,
+# east 494.6 ps), so that arb_grant[2] on the west tree into arb_grant[1] on the east one missed by
+# 42.7 ps with 88.7 ps of skew. One tree shares its path down to its root between any two band registers.
 foreach side {west east} branch_net [list $west_net $east_net] pin_x [list $west_pin_x $east_pin_x] \
         ports {{0 2} {1 3}} {
     set pins_net [add_clock_buffer ${side}_partitions $trunk_cell $pin_x $band_y $branch_net]
     foreach port $ports { [dict get $partition_pins $port] connect $pins_net }
-    lappend tap_nets [add_clock_buffer ${side}_band_tap $tap_cell [expr {$pin_x + 1.0}] $band_y $branch_net]
 }
-foreach iterm $band_sinks {
-    lassign [centre_of [$iterm getBBox]] x
-    $iterm connect [lindex $tap_nets [expr {$x < $channel_x ? 0 : 1}]]
-}
-puts "clock: [llength $band_sinks] band sinks on [llength $tap_nets] taps"
+set tap_net [add_clock_buffer band_tap $tap_cell $channel_x $band_y $centre_net]
+set tap_nets [list $tap_net]
+foreach iterm $band_sinks { $iterm connect $tap_net }
+puts "clock: [llength $band_sinks] band sinks on one tap at the band's middle"
 
 # Route the trunk on a rule of double width and spacing
 set rule_widths {}
@@ -144,10 +129,11 @@ set_propagated_clock [all_clocks]
 clock_tree_synthesis -clk_nets [concat $tap_names clk_fabric] -root_buf $tap_cell -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable -balance_levels -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 
-# Clock the tables ahead of the band's registers, from a buffer just above each end's clock pins fed by
-# the band tap, ahead of the tree's levels. The tap net has no rule, so the global router keeps the
-# trunk's rule, which it drops on nets through the crowded band (GRT-0273). The fabric clock's table
-# pins hang on the fabric root net for the same reason.
+# Clock the tables ahead of the band's registers, from a buffer just above each end's clock pins fed
+# from the band tap by a chain of trunk buffers along the band, ahead of the tree's levels. The tap
+# net and the chain have no rule, since the global router drops the trunk's rule on nets through the
+# crowded band (GRT-0273). The fabric clock's table pins hang on the fabric root net for the same reason.
+set table_read_pins {}
 foreach side {west east} {
     set read_pins {}
     set write_pins {}
@@ -167,8 +153,10 @@ foreach side {west east} {
     }
     set end_x [expr {[tcl::mathop::+ {*}$pin_xs] / [llength $pin_xs]}]
     set end_y [expr {[tcl::mathop::+ {*}$pin_ys] / [llength $pin_ys] + 4.0}]
-    set tap_net [lindex $tap_nets [expr {$side eq "west" ? 0 : 1}]]
-    set read_net [add_clock_buffer ${side}_table_read $table_tap_cell $end_x $end_y $tap_net]
+    set chain_net [add_trunk ${side}_table_chain $tap_net [list $channel_x $band_y $end_x $band_y $end_x $end_y]]
+    set read_net [add_clock_buffer ${side}_table_read $table_tap_cell $end_x $end_y $chain_net]
+    dict set table_read_pins $side {}
+    foreach iterm $read_pins { dict lappend table_read_pins $side "[[$iterm getInst] getName]/rclk" }
     foreach iterm $read_pins { $iterm connect $read_net }
     set fabric_root [[$block findBTerm clk_fabric] getNet]
     lassign [centre_of [[$block findBTerm clk_fabric] getBBox]] fabric_x
@@ -184,27 +172,6 @@ foreach side {west east} {
 detailed_placement
 estimate_parasitics -placement
 
-# Capacitance of the partition's clock pin (fF) and its inner clock latency at one corner, midway
-# between the view's shortest and longest clock tree paths (ps)
-proc partition_clock_pin {corner} {
-    global port_build
-    set handle [open $port_build/views/ilkn_port_$corner.lib]
-    set text [read $handle]
-    close $handle
-    set start [string first {pin("clk_core")} $text]
-    if {$start < 0 || ![regexp -start $start {capacitance : ([-0-9.]+)} $text -> capacitance]} {
-        error "clock: the $corner view has no clk_core pin"
-    }
-    set values {}
-    foreach kind {min max} {
-        set at [string first "timing_type : ${kind}_clock_tree_path" $text $start]
-        if {$at < 0} { error "clock: the $corner view has no ${kind}_clock_tree_path on clk_core" }
-        regexp -start $at {cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> value
-        lappend values $value
-    }
-    return [list $capacitance [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]]
-}
-
 # Balance the band's registers to the partitions' registers, by delay buffers ahead of the taps or
 # ahead of the partition pins, whichever is early. A view written before the partition's own tree
 # carries every register's clock pin at its clock input (nanofarads), which no buffer can balance.
@@ -214,6 +181,7 @@ foreach pin [register_clock_pins] {
 }
 set port_pins [get_pins u_port*/clk_core]
 proc mean_of {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+
 lassign [partition_clock_pin slow] port_pin_cap latency
 puts [format "clock: partition latency %.1f ps at slow, clock pin %.1f fF" $latency $port_pin_cap]
 for {set round 0} {$round < 8 && $port_pin_cap < 100} {incr round} {
@@ -223,17 +191,30 @@ for {set round 0} {$round < 8 && $port_pin_cap < 100} {incr round} {
     puts [format "clock: balance round %d, band %.1f ps, partitions %.1f ps, offset %+.1f ps" $round $band $ports $offset]
     if {abs($offset) <= $balance_tolerance} break
     set count [expr {max(1, int(round(abs($offset) / $delay_step)))}]
-    foreach side {west east} {
-        set target [$block findInst [expr {$offset < 0 ? "${side}_band_tap" : "${side}_partitions"}]]
-        set input [$target findITerm A]
-        set net [$input getNet]
-        lassign [centre_of [$target getBBox]] x y
-        $input disconnect
-        for {set index 0} {$index < $count} {incr index} {
-            set net [add_clock_buffer ${side}_balance_${round}_$index $delay_cell [expr {$x - 2.0}] $y $net]
-        }
-        $input connect $net
+    foreach target_name [expr {$offset < 0 ? {band_tap} : {west_partitions east_partitions}}] {
+        delay_ahead_of [$block findInst $target_name] [regsub {_(tap|partitions)$} $target_name {}]_balance_$round $count
     }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# Clock each end's tables table_lead ps ahead of the band's registers, by delay buffers ahead of its
+# read buffer. The chain along the band brings them in about 100 ps ahead; the tap of each half did
+# so by about 50 ps on t9.
+for {set round 0} {$round < 4} {incr round} {
+    set band [mean_of [pin_arrivals $band_pins slow]]
+    set added 0
+    foreach side {west east} {
+        set tables [mean_of [pin_arrivals [get_pins [dict get $table_read_pins $side]] slow]]
+        set excess [expr {$band - $table_lead - $tables}]
+        puts [format "clock: table round %d, %s tables %.1f ps, band %.1f ps, %+.1f ps past the lead" $round $side \
+            $tables $band $excess]
+        if {$excess < $delay_step / 2.0} continue
+        delay_ahead_of [$block findInst ${side}_table_read] ${side}_table_delay_$round \
+            [expr {max(1, int(round($excess / $delay_step)))}]
+        incr added
+    }
+    if {!$added} break
     detailed_placement
     estimate_parasitics -placement
 }
@@ -243,7 +224,7 @@ global_connect
 
 # Keep repair off the trunk and the table taps
 foreach inst [$block getInsts] {
-    if {[regexp {^(trunk_|west_|east_|fabric_east_)} [$inst getName]]} {
+    if {[regexp {^(trunk_|west_|east_|band_|fabric_east_)} [$inst getName]]} {
         set_dont_touch [get_cells [$inst getName]]
         set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
     }
