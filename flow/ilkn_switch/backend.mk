@@ -57,10 +57,11 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash $(TOP)/5_1_grt.odb
 # Routing rounds after the repair. The router's last rounds on the top take about ten minutes each
 # for a few markers (t6: 152 to 123 in three), so the ECO stops earlier than the route.
 TOP_ECO_ROUNDS ?= 8
-# TOP_ECO=off passes the routed database on unrepaired (flow/ilkn_switch/eco.tcl says why). It is the
-# default since the stage's route did not converge on t7 or t8; TOP_ECO=on repairs hold and routes
-# again the nets that it changed.
-TOP_ECO ?= off
+# TOP_ECO=on repairs setup and hold on the routed database and routes again the nets that it changed
+# and the signal nets that markers name (t10e: 110 to 92 markers, hold met). TOP_ECO=off passes the
+# routed database on unrepaired; it was the default while the stage's route, which then also took the
+# wires off any clock net that a marker named, did not converge (t7, t8).
+TOP_ECO ?= on
 
 $(TOP)/5_3_eco.hash: FORCE
 	$(call hash,$(TOP_BACKEND) flow/lib/droute.tcl flow/ilkn_switch/eco.tcl $(TOP_SDC),$(THREADS) $(TOP_ECO_ROUNDS) $(TOP_ECO))

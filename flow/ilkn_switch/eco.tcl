@@ -92,8 +92,12 @@ foreach net [$block getNets] {
     dict set signatures [$net getName] [net_signature $net]
 }
 
-# Take the wires off every net that a router marker names. The incremental global route builds each
-# net from its wires, and a net left open by a marker stopped the repair (RSZ-0074).
+# Take the wires off every signal net that a router marker names. The incremental global route builds
+# each net from its wires, and a net left open by a marker stopped the repair (RSZ-0074). Clock nets
+# and the trunk's ruled nets keep theirs, since repair leaves the trunk and the trees alone: on t9, 36
+# of the route's markers lay on the clock root and trunk nets, whose double-width rule meets the
+# branches' full M5. Routing every marker net again, the stage went from 315 to 1,253 markers on t7
+# and from 190 to 2,420 on t8.
 set marked {}
 if {[file exists $build/5_2_route_drc.rpt]} {
     set handle [open $build/5_2_route_drc.rpt]
@@ -102,14 +106,15 @@ if {[file exists $build/5_2_route_drc.rpt]} {
     }
     close $handle
 }
+set unrouted 0
 foreach name [dict keys $marked] {
     set net [$block findNet $name]
     if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getNonDefaultRule] ne "NULL"} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr unrouted }
 }
-puts "eco: took the wires off [dict size $marked] nets named by router markers"
+puts "eco: took the wires off $unrouted of the [dict size $marked] nets named by router markers, clock nets kept"
 
 # Repair setup and hold with routed parasitics, and route the changed nets with the capacity
 # reserves of the global route stage. repair_design is left out: on a routed database it warns that
