@@ -868,4 +868,10 @@ Commit       Change and reason
              register beside the east end's table through the read-back's
              OR across the band (run record
              ``2026-12-23-rebuild-and-bridge``).
+``1b49cd8``  ``switch_cfg_bridge_core`` gains an assertion that
+             ``read_select`` does not change at the edge before ``ack_rdata``
+             takes the table word. Reason: the top's functional constraints
+             give that path two core periods (section Own checks), which needs
+             a proof or a bench assertion. Simulation only; synthesis
+             ignores assertions, and the synthesized top was unchanged.
 ============ ================================================================

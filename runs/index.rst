@@ -112,6 +112,15 @@ Date       Level       Stage          WNS (ps) TNS (ps)  Hold  Overflow  DRC    
 2026-12-23 ilkn_switch global route   -33.9    -142      +5.1  250       n/r    65,826       `rebuild and t9 <2026-12-23-rebuild-and-bridge.rst>`_ (t9, bridge read select, on the rebuilt p16 route stage's views)
 2026-12-23 ilkn_switch detailed route -61.0    -882      -7.0  n/r       167    65,826       `rebuild and t9 <2026-12-23-rebuild-and-bridge.rst>`_ (t9, eleven rounds, TOP_ECO=off)
 2026-12-23 ilkn_switch sign-off       -61.0    -816      -7.0  n/r       159    n/r          `rebuild and t9 <2026-12-23-rebuild-and-bridge.rst>`_ (t9, slack, electrical, clocks, routing; drc alone 25 in 9 rules)
+2026-12-24 ilkn_switch global route   -62.6    -269      -5.4  251       n/r    65,813       `band tree <2026-12-24-band-tree.rst>`_ (t10, p16 route-stage views)
+2026-12-24 ilkn_switch detailed route -59.0    -494      -4.6  n/r       110    65,813       `band tree <2026-12-24-band-tree.rst>`_ (t10, eleven rounds)
+2026-12-24 ilkn_switch final          -58.5    n/r       +2.4  n/r       92     65,813       `band tree <2026-12-24-band-tree.rst>`_ (t10e, ECO on)
+2026-12-24 ilkn_switch sign-off       -45.4    -411      +2.0  n/r       139    n/r          `band tree <2026-12-24-band-tree.rst>`_ (t10e, slack, electrical, clocks, routing; drc alone 28 in 5 rules)
+2026-12-24 ilkn_port   final          -9.5     -18       +5.1  n/r       337    n/r          `band tree <2026-12-24-band-tree.rst>`_ (p16e3 rebuilt from p16e1's make state)
+2026-12-24 ilkn_switch global route   +5.4     0         +5.1  259       n/r    65,868       `band tree <2026-12-24-band-tree.rst>`_ (t11, p16e3 views)
+2026-12-24 ilkn_switch detailed route -54.4    -2,802    +3.1  n/r       294    65,868       `band tree <2026-12-24-band-tree.rst>`_ (t11, eleven rounds)
+2026-12-24 ilkn_switch final          -8.0     -59       +3.1  n/r       1,112  65,868       `band tree <2026-12-24-band-tree.rst>`_ (t11, ECO on)
+2026-12-24 ilkn_switch sign-off       -8.0     -59       +3.1  n/r       378    n/r          `band tree <2026-12-24-band-tree.rst>`_ (t11, slack, electrical, clocks, routing)
 ========== =========== ============== ======== ========= ===== ========= ====== ============ ==========================
 
 n/r: not reached at that stage (hold is judged after the clock tree, DRC

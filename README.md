@@ -10,7 +10,7 @@ port partition `ilkn_port` is hardened once and placed four times around the top
 band. The block has 40 two-port 128x64 macros: eight buffer macros in each partition and the eight
 calendar tables in the band.
 
-![Routed top level (t8): four partitions around the band, calendar tables at its ends](runs/pictures/ilkn_switch_route_t8.png)
+![Routed top level (t11): four partitions around the band, calendar tables at its ends](runs/pictures/ilkn_switch_route_t11.png)
 
 ![Routed partition ilkn_port (p16e3): eight buffer macros along the north edge, paired by slice](runs/pictures/ilkn_port_route_p16e3.png)
 
@@ -27,16 +27,15 @@ passes whose repairs each read the extraction again, the third routing only the 
 changed (run records [2026-12-23-partition-p16](runs/2026-12-23-partition-p16.rst) and
 [2026-12-23-partition-p16e3-top-t7](runs/2026-12-23-partition-p16e3-top-t7.rst)), and from a whole
 sign-off run on it; beside them the table gives p16e1 (one ECO pass) and p16e2 (two).
-Top figures come from top t9, the top of this commit with the bridge's one-hot table read select,
-built on the views of partition p16's route stage (rebuilt from an empty build folder, with its ECO off) with its own ECO
-stage switched off (run record [2026-12-23-rebuild-and-bridge](runs/2026-12-23-rebuild-and-bridge.rst)),
-and from t8 on p16e3's views (run record
-[2026-12-23-partition-p16e3-top-t7](runs/2026-12-23-partition-p16e3-top-t7.rst)), for the top's
-global route, routing, timing and clock figures; top t4 on partition p4's views for the other top
+Top figures come from top t11, the top of this commit (`804e555` for its flow) built on p16e3's
+views with the read-back exception, one clock tree for the band and its ECO stage on, and from t10,
+the same changes on the views of p16's route stage before the global route stage's balance and slew
+margin (run record [2026-12-24-band-tree](runs/2026-12-24-band-tree.rst)), for the top's global
+route, routing, timing and clock figures, with t9 and t8 beside them; top t4 on partition p4's views for the other top
 sign-off figures; `make power-ir` on p9 and, for the block, on t4 with four partitions of p6; and
 the own checks on top t3 or t4 with partition p4 where a figure says so. These runs used twelve threads, ten rounds of detailed routing at the partition and eleven at the top,
-and the top's ECO stage switched off, which are now the Makefile's defaults (`THREADS=12
-PORT_ROUTE_ROUNDS=9 TOP_ROUTE_ROUNDS=10 TOP_ECO=off`). Slow-corner slack rests on
+which are the Makefile's defaults (`THREADS=12 PORT_ROUTE_ROUNDS=9 TOP_ROUTE_ROUNDS=10`); t9 and t8 ran
+with the top's ECO stage switched off, t10 and t11 with it on, now the default (`TOP_ECO=on`). Slow-corner slack rests on
 the macro's typical-only Liberty derated by 10%, so it is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -52,13 +51,13 @@ the macro's typical-only Liberty derated by 10%, so it is an estimate.
 | Partition static IR drop | 0.5% | 0.629% (VDD) and 0.507% (VSS) at the workload's 86.66 mW, 0.787% and 0.634% at 1.25 times (p6: 0.748% and 0.693%); sign-off's `ir` stops on the locked `power.macro_mw = 0.0` (`tool:` row) | `make power-ir` (p9) |
 | Power at the workload | (no limit; plan estimate 180 mW) | 430.25 mW for the block, 87.27 mW a partition, each macro at its view's power (6.19 mW a buffer macro, 4.50 mW a table) | `make power-ir` (t4 with four partitions of p6) |
 | Partition port-register skew | within 44.4 ps of the mean (plan: 35 ps) | 37.6 ps at SS on p16e3, none of 1,357 port registers over (p16e1: 36.2 ps; p12e2: 47.8 ps, failed) | `signoff run` on p16e3, p16e1 and p12e2 |
-| Top global-route overflow | 0 | 250, all of it on the two clock trunk branches on M5 over the southern partitions, where the partitions leave no capacity (t6: 751, of which 501 on one tie-low net, now a tie cell for each constant pin; t3: 7,222) | `make route-grt-top` (t8, and t9 alike) |
-| Top routing | 0 router markers | 167 after t9's route stage, eleven rounds (34,818 after the first; 46 min at twelve threads, 11.8 GB peak), sign-off's routing check counts 159, 74 of them M3 shorts and 36 not rectangular on the clock root and trunk nets (t8: 190). The ECO stage's route did not converge (t7: 315 to 1,253; t8: 190 to 2,420 after nine rounds) and is off by default | `make final-top` and `signoff run --only routing` (t9) |
-| Top sign-off | SIGNOFF PASS | not finished: on t9 slack, electrical, routing and drc open, clocks passes (port-register skew 18.2 ps at SS), drc 25 markers in 9 judged rules on 190 of 946 windows (t8: 25 in 5; t4: 1,113 in 19); on t4 placement, grid, macros, structure, size, parasitics, corners, clocks, sdc, constrained and exceptions pass, power and ir stop on the locked `power.macro_mw = 0.0` (`tool:` rows), levels fails on the partition's run | `signoff run signoff/ilkn_switch.toml --only ...` on t9, t8 and t4 |
-| Top setup and hold | met at SS and FF | t9: setup -61.0 ps SS in func from the bridge's `read_select[7]` beside the east end's table through the read-back into `ack_rdata` at the west end (43 endpoints, -816 ps in all), met at TT; hold -7.0 ps FF on 6 endpoints; 211 slew pins at SS. t8 (binary select): setup -45.3 ps (174 endpoints, -2,805 ps), hold -1.4 ps, 559 slew pins, no partition `tx_ready` path misses | `signoff run signoff/ilkn_switch.toml --only slack,electrical,clocks` on t9 and t8 |
+| Top global-route overflow | 0 | 259 on t11, nearly all on the two clock trunk branches on M5 over the southern partitions, where the partitions leave no capacity (t10: 251, t8: 250; t6: 751, of which 501 on one tie-low net, now a tie cell for each constant pin; t3: 7,222) | `make route-grt-top` (t11, t10, t8) |
+| Top routing | 0 router markers | t11: 294 after the route stage's eleven rounds (59 min at twelve threads, 11.7 GB peak), 1,112 after its ECO's route of the 60 nets that the repair changed and the 180 that markers named; sign-off's routing check counts 378, 148 of them traced shorts in the band at x 163 to 166 um. t10: 110 after the route stage and 92 after its ECO (sign-off 139); t9: 167 (sign-off 159), ECO off | `make final-top` and `signoff run --only routing` (t11, t10e, t9) |
+| Top sign-off | SIGNOFF PASS | not finished: on t11 slack, electrical and routing open, clocks passes (port-register skew 13.7 ps at SS); drc 28 markers in 5 judged rules on 190 of 946 windows on t10e (t9: 25 in 9; t4: 1,113 in 19), not run on t11; on t4 placement, grid, macros, structure, size, parasitics, corners, clocks, sdc, constrained and exceptions pass, power and ir stop on the locked `power.macro_mw = 0.0` (`tool:` rows), levels fails on the partition's run; exceptions passed on t11's synthesized top in an early run | `signoff run signoff/ilkn_switch.toml --only ...` on t11, t10e, t9 and t4 |
+| Top setup and hold | met at SS and FF | t11: setup -8.0 ps SS in func on 13 endpoints (-59 ps in all), 12 in `u_arbiter` and one from `u_fc_table0`'s read data into `ack_rdata`; met at TT (+118.6 ps); hold met at every corner and mode (+3.1 ps FF); 63 slew pins at SS, 58 at FF. t10e (p16's route-stage views): -45.4 ps at the partitions' `tx_ready`, hold met, 278 slew pins; t9: -61.0 ps on the bridge's read-back, now given two cycles, hold -7.0 ps FF | `signoff run signoff/ilkn_switch.toml --only slack,electrical,clocks` on t11, t10e and t9 |
 | Top static IR drop | 1.9% on the top, 2.4% with the partition | 1.80% on the top's metal at the partitions' pins (VSS), 2.94% with the partition's own 1.14%; sign-off's `ir` reads 9.06%, where its analysis draws each partition's whole current at the middle of its pin shapes (`tool:` row) | `make ir-partition-pins` (t3 with p4) |
-| Flat timing of the assembled block | met at SS and FF | setup -46.6 ps SS in func (TNS -3,044 ps), hold -1.4 ps FF in both modes; scan_shift met at SS; the scan-input paths are excepted in func, proven by `scan-inputs` (t4 with p4: setup -86.7 ps inside the partitions) | `make flat-timing` (t8 with p16e3) |
-| Flat clock insertion and skew; port registers | 600 ps and 100 ps; 35 ps | insertion 641.5 ps SS (t4 with p4: 594.2); skew 141.9 ps over the registers (188.4 ps with the macros, which are clocked early by design); port registers 46.9 ps SS | `make flat-clocks` (t8 with p16e3) |
+| Flat timing of the assembled block | met at SS and FF | setup -9.5 ps SS in func (TNS -144.9 ps), the partitions' own `u_voq.stream_open` path, then the top's arbiter at -8.0 ps; hold met in both modes at SS and FF (+3.1 ps FF); scan_shift met; the scan-input paths are excepted in func, proven by `scan-inputs` (t8 with p16e3: setup -46.6 ps, hold -1.4 ps) | `make flat-timing` (t11 with p16e3) |
+| Flat clock insertion and skew; port registers | 600 ps and 100 ps; 35 ps | insertion 625.7 ps SS (t8: 641.5; t4 with p4: 594.2); skew 129.0 ps over the registers (175.5 ps with the macros, which are clocked early by design); port registers 38.6 ps SS (t8: 46.9); `clk_fabric` 7.7 ps over the registers, 259.9 ps with the tables' write clocks | `make flat-clocks` (t11 with p16e3, SS; FF not run after the SS miss) |
 | SLVT share of cells | at most 35% | 0.34% of the assembled block | `make own-checks` (t3 with p4) |
 | Scan shift through every chain | all chains shift | 20 chains, 39,410 flops | `make scan-sim-top` (t3) |
 | Partition starting utilization | 54% | 53.7% | `make floorplan-figures` |
@@ -71,7 +70,7 @@ Closed: the RTL of both levels, frozen, with twelve bench runs, coverage and mut
 levels in CI (30 of 30 mutants caught at the top); memory BIST shown to find stuck-at, address and
 coupling faults on RTL and netlists; the four-state simulation; the flow to GDS at both levels as
 make stages, with a routed-database ECO stage at each level; the top's band (global-route overflow
-from 7,222 to none in the band on t8 and t9, and a top route stage that converges to 167 markers in eleven rounds on t9); the top grid's V6 cut pitch (no V6 spacing fault left in t4's deck run);
+from 7,222 to none in the band on t8 and t9, and a top route stage that converges to 167 markers in eleven rounds on t9); the top's read-back path given two cycles on a bench assertion that `make bench-read-select` shows failing on a broken core; one clock tree for the band (clocks pass on t11, port-register skew 13.7 ps); the top grid's V6 cut pitch (no V6 spacing fault left in t4's deck run);
 the own checks (scan shift, flat timing with its proven scan-input exception, flat clocks, SLVT,
 floorplan figures, the top's drop at the partitions, the hand-off views, power and the partition's
 drop under the workload), each seen to fail on its negative case; the hand-off views by `make handoff`.
@@ -92,15 +91,15 @@ Open, each with its figure in the table above or in `signoff/pending`:
   all four slices. A copy of that register for each slice shortens the trees as intended but adds
   enough cells to grow the outline that the floorplan derives past the die-area goal (plan,
   section RTL freeze), so it was not taken.
-- The top (t9) misses setup by 61.0 ps at SS on 43 endpoints (t8: 45.3 ps on 174), on the bridge's
-  table read-back, whose OR still crosses the band within one cycle from a select register that the
-  placer put beside the east end's table, and hold by 7.0 ps at FF on 6 endpoints, with 211 slew
-  pins at SS (t8: 559). Its ECO stage
-  does not repair setup or slew (`repair_design` on the routed top sent rerouted nets round the
-  partitions on t6) and its route of the changed nets did not converge on t7 or t8, so the final
-  database is the route stage's (`TOP_ECO=off`). The clock trunk's branches still overflow on M5
-  over the southern partitions, and on t7 the band's west tap arrived 62 ps after the east one on
-  the routed wires.
+- The top (t11) misses setup by 8.0 ps at SS on 13 endpoints: 12 in the arbiter, whose registers
+  sit on both halves of the band's one tree (the arbiter path of t10e had 56 ps of skew left after
+  40 ps of reconvergence credit), and one from the west end's table through the read-back OR, which
+  the placer put away from that end. Hold is met, 63 pins miss the slew limit at SS. Its ECO (now on
+  by default) repaired the route stage's -54.4 ps in the crossbar's output selects, but its route of
+  the changed and marker nets went from 294 to 1,112 markers (sign-off: 378, 148 shorts in the
+  band), where on t10 it went from 110 to 92. The global route stage's slew margin put 295 buffers
+  on 157 nets on t11 against 33 on t10; whether they or the route's detours cost the crossbar paths
+  was not separated. The clock trunk's branches still overflow on M5 over the southern partitions.
 - No whole `signoff run` of the top has finished on this machine; its checks run in groups with
   `--only` and their own `--out`. Its lvs stays a `tool:` row, last seen running out of memory on
   t3's layout with 6,942 traced shorts, and was not tried again on a layout that is still not clean.
@@ -112,8 +111,9 @@ Open, each with its figure in the table above or in `signoff/pending`:
   1.6d, tried again on p6 in this pass, `tool:` rows). `make power-ir` stands in with the workload's
   power and the partition's drop, which misses 0.5% (0.629% on p9, worst among the receive pins'
   input and hold buffers between the macros of slice 0).
-- Flat insertion (641.5 ps on t8 with p16e3; 594.2 ps on t4 with p4), flat register skew and
-  port-register skew miss at the assembled block; the clock trunk was not replanned.
+- Flat insertion (625.7 ps on t11 with p16e3; 594.2 ps on t4 with p4), flat register skew (129.0 ps)
+  and port-register skew (38.6 ps) miss at the assembled block; the trunk gained a branch to the
+  band's one tap, and its buffers were not spread along it.
 - The band's table BIST writes all rows before it reads them, so an address fault that copies
   a write into a higher row goes unseen (documented in [doc/verification.rst](doc/verification.rst)).
 
@@ -129,13 +129,13 @@ check, `signoff run --early` on the placed partition and on the synthesized top,
 simulation (`make xcheck`). It takes about 15 minutes on 15 cores.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` at each level and
-then the own checks (`scan-sim-port`, `scan-sim-top`, `xcheck`, `own-checks`, `ir-partition-pins`,
+then the own checks (`scan-sim-port`, `scan-sim-top`, `xcheck`, `bench-read-select`, `own-checks`, `ir-partition-pins`,
 `power-ir`) and `handoff`. It has not yet been run start to end, and its parts add up to more than
 eight hours. Rebuilt from an empty build folder at the default twelve threads, the
 partition reached the end of its route stage in 92 minutes (run record
 [2026-12-23-rebuild-and-bridge](runs/2026-12-23-rebuild-and-bridge.rst)); its three ECO passes,
 the first two of which route the whole partition again, took 57, 55 and 35 minutes on p16, and the
-top's flow took about an hour on t8. The top's `signoff run` is started with one job
+top's flow took about an hour on t8 and 86 minutes on t11 (route stage 60 minutes, ECO 35). The top's `signoff run` is started with one job
 (`SIGNOFF_TOP_JOBS=1`), since with routing, drc and lvs side by side it outgrew the machine's 47 GB;
 its checks can also run in groups with `--only` and their own `--out`.
 
@@ -154,7 +154,9 @@ draws the layouts, `make ir-maps` the static drop of each level from its sign-of
 `make partition-traffic` the partition's nets across its cut lines and its fill per bin,
 `python3 scripts/marker_bins.py build/ilkn_port/5_5_eco_drc.rpt` a route's markers per bin, and
 `tb/run.sh [run ...]` builds the bench in Verilator and runs it, `make bench-faults` runs the BIST
-fault cases on RTL and `make bench-netlist` on both synthesized netlists.
+fault cases on RTL and `make bench-netlist` on both synthesized netlists, and `make bench-read-select`
+shows the bridge core's `read_select` assertion, on which the top's one multicycle path rests
+([doc/plan.rst](doc/plan.rst), section Own checks), stopping the bench on a core that breaks it.
 
 Tools that the project needs, used where they are installed:
 
