@@ -25,10 +25,10 @@ ir_drop_pct = 0.5
 top_layer = "M6"
 top_supply_layer = "M6"
 
-# The kit's typical macro view already draws about 6 mW a macro with both clocks at the core
-# rate, more than the 2.5 mW a macro that the specification counts, so nothing is added to it
+# The specification counts 2.5 mW for each two-port macro in the analysis. The command adds it
+# to the power of the macro's view and refuses 0
 [power]
-macro_mw.fakeregfile_128x64 = 0.0
+macro_mw.fakeregfile_128x64 = 2.5
 
 # Outline at RTL freeze: 54% starting utilization of the frozen netlist and its macros
 [[goal]]

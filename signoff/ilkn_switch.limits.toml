@@ -52,11 +52,10 @@ ir_drop_pct = 1.9
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# The kit's typical macro view already draws about 4.4 mW a table with its read clock at the
-# core rate and its write clock at the fabric rate, more than the 2.5 mW a macro that the
-# specification counts, so nothing is added to it
+# The specification counts 2.5 mW for each two-port macro in the analysis. The command adds it
+# to the power of the macro's view and refuses 0
 [power]
-macro_mw.fakeregfile_128x64 = 0.0
+macro_mw.fakeregfile_128x64 = 2.5
 
 # Lowest output's busy share under uniform 256-byte bursts at full input rate
 [[goal]]
