@@ -98,6 +98,7 @@ module port_rx (
 
   logic          stage_valid;
   logic          stage_admitted;
+  logic          start_held;
 
   // Capture the pins
   always_ff @(posedge clk) begin
@@ -125,9 +126,9 @@ module port_rx (
   assign head = head_from_skid ? skid_word[skid_read_pointer] : pin_word;
   assign lookup_channel = head.channel[5:0];
 
-  // Count idle cycles since the last accepted word
+  // Count idle cycles since the last accepted word, from zero at the admission of a held start word
   always_ff @(posedge clk) begin
-    if (reset || in_valid) begin
+    if (reset || in_valid || start_held) begin
       idle_cycles <= '0;
     end else if (ready_seen && idle_cycles != 7'(TIMEOUT_CYCLES)) begin
       idle_cycles <= idle_cycles + 7'd1;
@@ -279,12 +280,13 @@ module port_rx (
     end
   end
 
-  // Lower ready while the next accepted word might not fit
+  // Lower ready while the next accepted word might not fit, and while the stage holds a start word
+  // that is not admitted, for room or for a BIST run
   always_ff @(posedge clk) begin
     if (reset) begin
       rx_ready <= 1'b0;
     end else begin
-      rx_ready <= 3'(skid_count_next) + 3'(rx_ready) <= 3'(SKID_DEPTH - 1);
+      rx_ready <= !start_held && 3'(skid_count_next) + 3'(rx_ready) <= 3'(SKID_DEPTH - 1);
     end
   end
 
@@ -292,6 +294,7 @@ module port_rx (
   assign stage_admitted = !wr_start || (voq_admit[wr_queue] && !admit_hold);
   assign wr_valid = stage_valid & stage_admitted;
   assign stage_free = !stage_valid || stage_admitted;
+  assign start_held = stage_valid && !stage_admitted;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -38,7 +38,9 @@ module fc_rx_calendar (
   logic [7:0]  read_bits;
   logic [7:0]  read_mask;
 
+  logic        read_second;
   logic        data_valid;
+  logic        data_second;
   logic [7:0]  data_bits;
   logic [7:0]  data_mask;
 
@@ -48,6 +50,10 @@ module fc_rx_calendar (
   logic [63:0] row_data;
   logic [7:0]  row_bits;
   logic [7:0]  row_mask;
+  logic        row_second;
+  logic [63:0] row_write;
+  logic [63:0] row_status;
+  logic [63:0] first_row_status;
 
   // Number the word from the latest first
   always_comb begin
@@ -112,10 +118,12 @@ module fc_rx_calendar (
   always_ff @(posedge clk) begin
     if (second_pending) begin
       read_address <= {read_address[6:1], 1'b1};
+      read_second <= 1'b1;
       read_bits <= second_bits;
       read_mask <= second_mask;
     end else begin
       read_address <= {next_index, 1'b0};
+      read_second <= 1'b0;
       read_bits <= cal_status[7:0];
       read_mask <= slot_in_length[7:0];
       second_bits <= cal_status[15:8];
@@ -136,23 +144,41 @@ module fc_rx_calendar (
 
   // Load the row registers every cycle, because only a cycle with row_valid uses them
   always_ff @(posedge clk) begin
+    data_second <= read_second;
     data_bits <= read_bits;
     data_mask <= read_mask;
     row_data <= read_data;
+    row_second <= data_second;
     row_bits <= data_bits;
     row_mask <= data_mask;
   end
 
-  // Apply the row to the channel status, the later slot winning
+  // Decode the row into the channels it writes, the later slot winning
+  always_comb begin
+    row_write = '0;
+    row_status = '0;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (row_mask[slot] && row_data[8*slot+7]) begin
+        row_write[row_data[8*slot +: 6]] = 1'b1;
+        row_status[row_data[8*slot +: 6]] = row_bits[slot];
+      end
+    end
+  end
+
+  // Apply both rows of a word to the channel status in one cycle, the second row winning. The
+  // first row only sets the status that the second row then overrides, so that no lookup sees a
+  // channel with a lower slot's bit when a higher slot of the same word names it too.
+  always_ff @(posedge clk) begin
+    if (row_valid && !row_second) begin
+      first_row_status <= (row_write & row_status) | (~row_write & channel_status);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset || !enable) begin
       channel_status <= '1;
-    end else if (row_valid) begin
-      for (int slot = 0; slot < 8; slot++) begin
-        if (row_mask[slot] && row_data[8*slot+7]) begin
-          channel_status[row_data[8*slot +: 6]] <= row_bits[slot];
-        end
-      end
+    end else if (row_valid && row_second) begin
+      channel_status <= (row_write & row_status) | (~row_write & first_row_status);
     end
   end
 
