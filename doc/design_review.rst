@@ -164,7 +164,7 @@ Second review
    measured waits of up to 32 bursts, and no bench run checks that case.
 4. **Receive link lost in mid-burst.** The read engine waits for the rest of
    the burst and holds its output for ever. An open burst that gets no word
-   for 64 cycles in which ``rx_ready`` is high is now closed by a filler end
+   for 65 cycles in which ``rx_ready`` is high is now closed by a filler end
    word with the error flag, and its remaining words are discarded. Covered
    by ``malformed``.
 5. **Transmit buffer of one stall loop.** With ``tx_ready`` high about two

@@ -215,21 +215,33 @@ behind it is in reset.
      - The configuration, so traffic keeps flowing
    * - While asserted
      - ``rx_ready``, ``tx_valid`` and ``cal_tx_valid`` are low from the third
-       ``clk_core`` edge after the fall. Core-domain accesses get ERROR
+       ``clk_core`` edge after the fall. Core-domain accesses get ERROR while
+       ``STATUS`` bit 0 reads 1
      - No AHB transfer is taken, ``ahb_hreadyout`` is high and ``ahb_hresp``
        is OKAY
    * - After release
      - ``STATUS`` bit 0 reads 1 until at least 8 ``clk_core`` and two
        ``clk_fabric`` cycles after the rise
-     - A transfer is served in the first cycle after the rise
+     - A transfer whose address phase is at the first ``clk_fabric`` edge
+       that samples the pin high is served
 
-Drive ``rst_core_n`` glitch-free, because any low pulse starts a core reset,
-and hold it low for at least one ``clk_core`` cycle with the clock running.
-The bench tests core resets of 1, 2, 3 and 16 cycles. ``rst_core_n`` must also
-reset the transmit side of each protocol layer. A core reset cuts a burst on
-the transmit stream without its end word, and the block sends nothing more on
-that port until the start of a new burst, so a protocol layer that kept its
-state would be left with an open burst.
+Drive ``rst_core_n`` glitch-free, because any low pulse starts a core reset.
+Hold ``rst_core_n`` low for at least one ``clk_core`` cycle and at least three
+``clk_fabric`` cycles, with both clocks running, so that the fabric side sees
+the reset before the core leaves it (interface description, section Core
+reset alone). The bench runs with ``clk_core`` at 888 ps and ``clk_fabric`` at
+2 ns. Its config and resets runs hold ``rst_core_n`` low for 16 ``clk_core``
+cycles (about seven ``clk_fabric`` cycles), and the resets run holds it over
+several AHB accesses for its core reset in mid-traffic. The resets run also
+gives pulses of 1 to 3 ``clk_core`` cycles, which are below the documented
+minimum. These check only that a remap write pending at the pulse leaves the
+entry at its old or its new value, and that a BIST run cut by a 2-cycle pulse
+ends aborted.
+
+``rst_core_n`` must also reset the transmit side of each protocol layer. A
+core reset cuts a burst on the transmit stream without its end word, and the
+block sends nothing more on that port until the start of a new burst, so a
+protocol layer that kept its state would be left with an open burst.
 
 Drive ``ahb_hresetn`` from your AHB reset, asserted and released on
 ``clk_fabric``, because the block samples it within the 1.0 ns AHB budget and

@@ -128,11 +128,13 @@ is closed.
    and ``RX_TRUNCATED`` counts it. The start word is then handled by rule 1.
    A filler never makes a burst longer than 8 words, because a burst of 8
    words is already closed.
-5. A burst that is open while no word is accepted for 64 consecutive cycles
+5. A burst that is open while no word is accepted for 65 consecutive cycles
    in which ``rx_ready`` is high is closed by a filler end word with the
-   error flag, and ``RX_TRUNCATED`` counts it. Cycles with ``rx_ready`` low
-   neither count nor restart the count. Later words of that burst (without
-   ``start``) are discarded up to and including its end word, and
+   error flag, and ``RX_TRUNCATED`` counts it. A word that arrives after
+   exactly 64 such cycles is still appended to the burst. Cycles with
+   ``rx_ready`` low neither count nor restart the count, and no cycle counts
+   while the start word waits for admission. Later words of that burst
+   (without ``start``) are discarded up to and including its end word, and
    ``RX_DISCARDED`` counts them.
 6. An end word with ``rx_bytes`` of 0 or above 32 closes the burst with the
    error flag and 32 bytes. ``RX_TRUNCATED`` does not count it.
@@ -147,10 +149,11 @@ Queues and arbitration
 Each input has four queues, one per output port, with 64 words and
 ``DESC_DEPTH`` (8) descriptors each. A start word is admitted only when its
 queue has room for 8 words and a free descriptor. Otherwise the switch holds
-the start word and ``rx_ready`` stays low until room appears, so the whole
-input waits. No admitted word is lost. ``VOQ_FILL[N][j]`` reads the words held
-in queue j of input N, and the queue counts as above its threshold while its
-fill is above ``VOQ_THRESHOLD[N][j]``.
+the start word until room appears, and the whole input waits. ``rx_ready`` is
+low from the cycle after the start word is held, and up to two words taken
+before that wait behind it. No admitted word is lost. ``VOQ_FILL[N][j]`` reads
+the words held in queue j of input N, and the queue counts as above its
+threshold while its fill is above ``VOQ_THRESHOLD[N][j]``.
 
 When several inputs have bursts for one output, the arbiter prefers the queue
 with the highest occupancy class (fill divided by 8, at most 7) and takes
@@ -160,7 +163,10 @@ input and output are kept for each other as they become free. At most one such
 queue per input and per output is served this way at a time, and the others
 wait their turn. With only one such queue, its burst leaves before the 19th
 burst of another input that starts on its output after the edge that accepted
-the waiting burst's start word.
+the waiting burst's start word. For a burst that waits behind others of its
+queue, the count starts instead from the edge at which the queue's previous
+burst started on the output, if that is later. The bound for several such
+queues below counts from the same edge.
 
 An input with several such queues serves them one burst at a time, so a queue
 can also wait for up to three other queues of its input, and its output keeps
@@ -216,7 +222,7 @@ Transmit calendar
 While table 2N+1 is disabled, no transmit calendar word is sent on port N.
 Once it is enabled, the switch sends words 0 to ceil(length/16) - 1 in order,
 repeating, with ``cal_tx_first`` on word 0. With ``cal_tx_ready`` held high
-the words follow at about one every two cycles. Bit i of word k is::
+the words follow at one word every two cycles. Bit i of word k is::
 
    valid(s) && s < length && status[port(c)][channel(c)] && !above[N][port(c)]
 
@@ -229,11 +235,13 @@ The switch follows the queue fill and the status with these delays, counted in
 ``clk_core`` cycles with ``cal_tx_ready`` high for the last 24 of them:
 
 - Every transmit calendar word transferred 24 or more cycles after the edge
-  that accepts, at the receive pins, the word that takes a queue above or below
-  its threshold shows the new state for the slots of that queue.
+  that accepts, at the receive pins, the word that takes a queue above its
+  threshold, or, for a queue that drains, after the edge that transfers at the
+  transmit pins the word whose read took the queue to its threshold or below,
+  shows the new state for the slots of that queue.
 - Every transmit calendar word transferred 112 or more cycles after a received
-  calendar word is accepted, or after the AHB response of a remap write, shows
-  the new status or mapping.
+  calendar word is accepted, or after the AHB response of a remap or
+  ``VOQ_THRESHOLD`` write, shows the new status, mapping or threshold.
 
 Words transferred earlier may show either the old or the new value. After the
 ``FC_ENABLE`` write that clears a transmit table is acknowledged, at most 10
@@ -407,8 +415,9 @@ only by a core reset.
      - Half h = 0 is bits 31:0 of row r, h = 1 bits 63:32
 
 The table contents are not initialized at power-up and survive a core reset.
-``STATUS`` bit 0 is set from the start of a core reset until at least 8
-``clk_core`` cycles and two ``clk_fabric`` cycles after ``rst_core_n``
+``STATUS`` bit 0 is set no later than two ``clk_core`` and three
+``clk_fabric`` cycles after ``rst_core_n`` falls, and stays set until at least
+8 ``clk_core`` cycles and two ``clk_fabric`` cycles after ``rst_core_n``
 rises. Poll it until it reads 0 before you access the core domain.
 
 Memory BIST
@@ -429,10 +438,17 @@ seven passes, each written on ``clk_fabric`` and read and compared on
 ``clk_core``, with address, inverted address, all-zero and masked backgrounds.
 
 At the end ``STATUS`` bit 2 is set, bit 3 is set if any macro failed, and
-``BIST_RESULT`` shows the failing tables and partitions. A reset of either
-domain during a run aborts it and sets bit 4. A start while ``STATUS`` bit 0
-is set ends at once with bit 4 set. ``STATUS`` bit 1 may read 1 for a few
-``clk_fabric`` cycles after a fabric reset or an abort.
+``BIST_RESULT`` shows the failing tables and partitions. Bit 2, and bit 3
+when a macro failed, may read 1 for up to four ``clk_core`` and four
+``clk_fabric`` cycles before bit 1 clears, so wait for bit 1 to read 0 before
+you read the result.
+
+A reset of either domain during a run aborts it and sets bit 4. A start while
+``STATUS`` bit 0 is set ends at once with bit 4 set. After an abort, bits 2
+and 3 and ``BIST_RESULT`` are free, and you must start the run again. Bit 1
+reads 1 in the first ``clk_fabric`` cycle after a fabric reset, and after an
+abort until the core side has ended its part of the run (see
+`Fabric reset alone`_).
 
 Resets
 ------
@@ -447,16 +463,26 @@ control state. It disables every remap entry and every table, clears
 ``FC_LENGTH`` and the counters, and sets every threshold back to 32. Table
 contents survive. ``rx_ready``, ``tx_valid`` and ``cal_tx_valid`` are low from
 the third ``clk_core`` edge after ``rst_core_n`` falls until the core domain
-leaves reset, a few edges after ``rst_core_n`` rises. A burst cut on the
-transmit stream is not closed, and nothing leaves a transmit port after the
-reset until the start word of a new burst. The fabric registers are kept,
-except that ``STATUS`` bit 4 is set when a BIST run was busy.
+leaves reset. ``rx_ready`` rises at the fifth ``clk_core`` edge after
+``rst_core_n`` rises, or the sixth when the rise is close to an edge. A burst
+cut on the transmit stream is not closed, and nothing leaves a transmit port
+after the reset until the start word of a new burst. The fabric registers are
+kept, except that ``STATUS`` bit 4 is set when a BIST run was busy.
+
+Hold ``rst_core_n`` low for at least one ``clk_core`` cycle and at least
+three ``clk_fabric`` cycles, with both clocks running. The fabric side must
+see the reset before the core leaves it. After a shorter pulse a core-domain
+write raised just after it can be answered ERROR and still take effect, and
+with a slow ``clk_fabric`` (a period of about 10 ns or more) the fabric side
+can miss the pulse altogether. ``STATUS`` bit 0 then never rises, table writes
+keep getting ERROR and an access pending at the reset never ends.
 
 After the reset ends, the first word that the switch accepts at a receive port
 is handled as if no burst were open. While ``STATUS`` bit 0 is set, accesses
-to core-domain registers and table reads get ERROR. Table writes are allowed,
-because the reset has disabled every table. Once bit 0 reads 0, every access
-is served normally.
+to core-domain registers and table reads get ERROR. Table writes are taken
+once bit 0 reads 1, because the reset has disabled every table. Before that, a
+write to a table that was enabled can still get ERROR. Once bit 0 reads 0,
+every access is served normally.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -465,10 +491,13 @@ A fabric reset clears the AHB port, the fabric side of the clock-domain
 bridge, ``STATUS`` bits 2 and 3 and ``BIST_RESULT``. It clears bit 4 as well,
 unless the reset aborted a BIST run. While ``ahb_hresetn`` is low,
 ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, and no transfer is taken.
-Traffic keeps flowing with the configuration that it had. The switch serves a
-transfer in the first cycle after ``ahb_hresetn`` rises. If that transfer goes
-to a core-domain register, it waits with wait states until the core side has
-finished any access that the reset abandoned.
+Traffic keeps flowing with the configuration that it had. A transfer whose
+address phase is at the first ``clk_fabric`` edge that samples ``ahb_hresetn``
+high is served. In that cycle, and until ``STATUS`` bit 1 reads 0 when the
+reset aborted a BIST run, writes to ``FC_ENABLE`` and ``BIST_CTRL`` and table
+accesses get ERROR. If that transfer goes to a core-domain register, it waits
+with wait states until the core side has finished any access that the reset
+abandoned.
 
 An access that the fabric reset interrupted may or may not have taken effect.
 If it was a write to ``FC_ENABLE``, accesses to a table that the write tried
@@ -495,7 +524,8 @@ When requests meet
      - A burst uses the entry that it read at its start word for all its
        words. A start word accepted after the write's AHB response uses the
        new entry. For a start word accepted while the write is in progress,
-       old or new is free.
+       or accepted earlier and still waiting behind a start word held for
+       room, old or new is free.
    * - AHB access to a table while it is enabled
      - ERROR, with no effect on the table.
    * - Disabling a table while it is read
@@ -506,12 +536,14 @@ When requests meet
    * - BIST start with a table enabled or a run busy
      - ERROR, and no run starts.
    * - Configuration write during a core reset
-     - ERROR for core-domain registers. Table writes are taken.
+     - ERROR for core-domain registers. Table writes as in
+       `Core reset alone`_.
    * - Configuration write during a fabric reset
      - Not taken, because the AHB port takes no transfer in reset.
    * - Core reset during a pending AHB access
-     - The access ends with ERROR. A write to a core-domain register is
-       undone by the reset in any case.
+     - An access whose response comes more than four ``clk_fabric`` and three
+       ``clk_core`` cycles after ``rst_core_n`` falls ends with ERROR. An
+       earlier one may end OKAY, and a write is still undone by the reset.
    * - Fabric reset during a pending AHB access
      - The access may or may not take effect.
    * - Reset of either domain during a BIST run

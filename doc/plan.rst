@@ -73,8 +73,8 @@ Buffer
 Requests
    A queue requests its output as soon as the first word of its head burst is
    written (cut-through). The request carries the number of complete bursts
-   waiting (up to four), their word counts, whether the head is still open,
-   and an occupancy class (fill in eighths of the ring, 0 to 7).
+   waiting (up to four), their word counts, whether its newest burst is still
+   open, and an occupancy class (fill in eighths of the ring, 0 to 7).
 
 Read engine
    On a grant it pops one descriptor and reads that burst one word per cycle
@@ -104,6 +104,145 @@ and ready are both high, and a registered ready would repeat or lose a word.
 The inner edge carries ``xbar_out_*`` and ``xbar_in_*`` (about 280 bits each),
 ``arb_*``, ``fc_*``, ``cfg_*``, ``bist_*``, the reset ``rst_sync_n``, the clock
 and the scan ports.
+
+Inner edge
+~~~~~~~~~~
+
+``ilkn_port`` is hardened and delivered on its own, and its RTL takes any
+``DESC_DEPTH`` from 8 to 32. Its inner edge follows the rules below, which the
+band meets and which any other user of the partition must meet. Cycles are
+``clk_core`` cycles, and edge k is the edge at which the partition samples the
+input named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - Group
+     - Signals
+     - Rules
+   * - Requests
+     - ``arb_req_count[11:0]``, ``arb_req_words[47:0]``,
+       ``arb_req_open[3:0]``, ``arb_req_class[11:0]``, with 3, 12, 1 and 3
+       bits for queue j
+     - Registered from the queue state after each cycle. For each queue:
+       the complete bursts waiting (at most 4 shown), the word count less one
+       of each of the first four (0 where none), whether its newest burst is
+       open and not yet granted, and the fill divided by 8 (at most 7). A
+       burst shows from the edge at which its start word is written to the
+       queue, which is the second edge after the one that accepts the word at
+       the receive pins when no word waits ahead of it. It moves from open to
+       counted at the edge at which its end word is written. A grant sampled
+       at edge k takes its burst off the requests at edge k+1.
+   * - Length report
+     - ``arb_report``, ``arb_report_words[3:0]``
+     - A one-cycle pulse for each grant sampled with ``arb_grant_open`` high,
+       once the burst's length is known: at edge k+1 for a grant sampled at
+       edge k if the burst's end word was written by edge k, and otherwise
+       at the edge after the one at which its end word is written.
+       ``arb_report_words`` counts the burst's words not read by the tokens
+       sampled up to the edge before ``arb_report`` rises.
+   * - Grant
+     - ``arb_grant``, ``arb_grant_queue[1:0]``, ``arb_grant_open``
+     - A one-cycle pulse for each burst, naming its queue (the output port),
+       with ``arb_grant_open`` high when the band granted an open burst. A
+       grant sampled at edge k pops the queue's head descriptor at edge k+1.
+       The queue must hold a burst, and the current burst's last token must
+       be sampled at edge k or earlier.
+   * - Tokens
+     - ``arb_first``, ``arb_run``
+     - Each token reads one word. ``arb_first`` comes only with
+       ``arb_grant`` and reads the granted burst's first word. ``arb_run``
+       reads the next word of the current burst, and it may come with a
+       grant, whose burst then starts on a later run token. A token sampled
+       at edge k puts its word on ``xbar_out_*`` at edge k+2. A token for a
+       word of an open burst that is not yet in the buffer reads nothing. The
+       band issues no token for an output from its cycle after it registers
+       that output's ``arb_tx_full``: when the flag rises at edge F, the
+       source partition samples its last token for that output at F+2, and
+       when the flag falls at edge R, the first one at R+3.
+   * - Crossbar out
+     - ``xbar_out_valid``, ``xbar_out_data[255:0]``,
+       ``xbar_out_port[1:0]``, ``xbar_out_channel[5:0]``,
+       ``xbar_out_start``, ``xbar_out_end``, ``xbar_out_bytes[5:0]``,
+       ``xbar_out_error``
+     - Registered, one word in each cycle with ``xbar_out_valid`` and no
+       ready. ``port`` is the destination output and ``channel`` the output
+       channel. ``start`` is set on the first word, and ``end``, ``bytes``
+       and ``error`` on the last, with ``bytes`` 32 and ``error`` 0 on the
+       other words. The fields are valid only with ``xbar_out_valid``. The
+       band delivers each word on ``xbar_in_*`` of the destination two edges
+       after its ``xbar_out_*`` edge.
+   * - Crossbar in
+     - ``xbar_in_valid``, ``xbar_in_data[255:0]``,
+       ``xbar_in_channel[5:0]``, ``xbar_in_start``, ``xbar_in_end``,
+       ``xbar_in_bytes[5:0]``, ``xbar_in_error``
+     - The partition takes a word at every edge at which ``xbar_in_valid``
+       is high and has no ready. For a word sampled at edge k, ``tx_valid``
+       rises at edge k+1 at the earliest.
+   * - Nearly full
+     - ``arb_tx_full``
+     - Registered. High from the edge after a cycle in which the transmit
+       stage holds 8 or more words (its input register, FIFO of 15 and
+       output register), low from the edge after a cycle with 7 or fewer.
+       While it is high, at most 7 words may arrive on ``xbar_in_*`` after
+       the edge at which it rose. The band's stall loop uses all 7.
+   * - Configuration
+     - ``cfg_valid``, ``cfg_write``, ``cfg_addr[9:0]``, ``cfg_wdata[31:0]``
+       in, ``cfg_ack``, ``cfg_error``, ``cfg_rdata[31:0]`` out
+     - ``cfg_valid`` is a one-cycle pulse, and the other inputs are taken at
+       the edge k that samples it. Only one access is outstanding, so the
+       next ``cfg_valid`` follows ``cfg_ack``. ``cfg_ack`` is a one-cycle
+       pulse with ``cfg_error`` and ``cfg_rdata`` at edge k+1, or at edge
+       k+5 for a remap write, whose entry takes its new value at edge k+4.
+       ``cfg_error`` is set for an address outside the partition's registers
+       (remap entries 0x000 to 0x0FC, thresholds 0x100 to 0x10C, fills 0x110
+       to 0x11C, counters 0x200 to 0x214), for ``cfg_addr[1:0]`` other than
+       0, and for a write to a fill or a counter. ``cfg_rdata`` is 0 for
+       writes.
+   * - Received calendar
+     - ``fc_cal_rx_valid``, ``fc_cal_rx_first``, ``fc_cal_rx_status[15:0]``
+     - Registered twice. A word sampled at the ``cal_rx_*`` pins at edge k
+       is on these outputs from edge k+1, one cycle for each word, with no
+       handshake.
+   * - Transmit calendar
+     - ``fc_cal_tx_valid``, ``fc_cal_tx_first``, ``fc_cal_tx_status[15:0]``
+       in, ``fc_cal_tx_ready`` out
+     - The partition takes a word at every edge at which
+       ``fc_cal_tx_valid`` is high, and for a word sampled at edge k
+       ``cal_tx_valid`` rises at edge k+1 at the earliest.
+       ``fc_cal_tx_ready`` is registered, high from the edge after a cycle in
+       which the partition holds at most three words (five of its eight
+       free). ``fc_cal_tx_valid`` may be high in a cycle only if
+       ``fc_cal_tx_ready`` was high in that cycle or in one of the three
+       before it. The band, with one register on each side, sends two cycles
+       after a cycle with ``fc_cal_tx_ready`` high.
+   * - Queue fill
+     - ``fc_voq_above[3:0]``
+     - Registered. Bit j is high while the fill of queue j is above its
+       threshold, from the edge that writes or reads the word that crosses
+       it.
+   * - Remap read-back
+     - ``fc_remap_raddr[5:0]`` in, ``fc_remap_rdata[8:0]`` out
+     - The entry that ``fc_remap_raddr`` names at edge k (bit 8 enable, bits
+       7:6 output port, bits 5:0 output channel) is on ``fc_remap_rdata``
+       from edge k+1, as it stood in the cycle before that edge. An address
+       can be given in every cycle. With its own register on each side, the
+       band's scanner counts four edges for the round trip.
+   * - BIST
+     - ``bist_start`` in, ``bist_busy``, ``bist_fail[7:0]`` out
+     - ``bist_start`` is a one-cycle pulse, taken while the partition's BIST
+       is idle. For a start sampled at edge k, ``bist_busy`` rises at edge
+       k+1 and falls when the run ends. ``bist_fail`` has one bit for each
+       macro, cleared at edge k+1 and final at the edge at which
+       ``bist_busy`` falls.
+   * - Reset
+     - ``rst_sync_n``
+     - Registered once more. For ``rst_sync_n`` sampled low at edge k, the
+       partition's registers are reset at every edge from k+1, and every
+       valid, request, flag and acknowledge output is 0 from edge k+1. They
+       run again from the edge after the one that samples ``rst_sync_n``
+       high.
 
 Top level
 ---------
@@ -245,8 +384,13 @@ A buffer of one loop lets the output run dry whenever the flag falls, because
 new words need a whole loop to arrive. With ``tx_ready`` high two cycles in
 three, such a buffer cannot keep up with the link. The buffer is therefore two
 loops deep, and the flag rises one loop below full. The loop above the mark
-absorbs the words in flight after a stall, and the loop below it keeps the
-output busy while new words travel after the stall ends.
+absorbs the words in flight after a stall. The loop below it does not keep the
+output busy. After a stall that fills the buffer, the output idles for three
+cycles once the held words have left, because the flag falls with seven words
+held and the first new word needs longer than that to reach the pins. With
+``tx_ready`` high, the seven held words leave at the edge at which the flag
+falls and the six after it, while the first new word arrives 8 cycles after
+that edge and reaches the output register one cycle later.
 
 ============================================ ========
 Transmit buffer                              Words
@@ -277,7 +421,7 @@ where ``R`` is the reaction time in core cycles. It has three parts:
 - the switch's own path, at most 24 cycles from the receive pins to a
   transmit calendar word at the pins,
 - one full round of the transmit calendar, ceil(length / 16) words at
-  about one word every two cycles,
+  one word every two cycles,
 - the upstream's own reaction to the XOFF.
 
 The reset value of 32 covers only the switch's own 24 cycles, so you must
@@ -388,8 +532,8 @@ The first mapped synthesis of ``ilkn_port`` (``make synth-port``, at
 43,552 instances. Every accepted value leaves the partition far above 24,000,
 and 8 entries, the smallest, bring it nearest by saving about 2,000 instances.
 ``DESC_DEPTH`` is therefore 8, the default of ``ilkn_port``, which the top
-does not override. A queue of 1-word bursts then holds at most 8 of its 64
-words. The largest unit is the transmit stage, whose 16 words of 271 bits
+does not override. A queue of 1-word bursts then holds at most 9 of its 64
+words (8 waiting and the one being read). The largest unit is the transmit stage, whose 16 words of 271 bits
 alone are about 4,300 flip-flops, where the first plan had 10 words.
 
 Those first counts came from netlists that ABC had mapped without any

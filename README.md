@@ -61,8 +61,13 @@ the macro's typical-only Liberty derated by 10%, so it is an estimate.
 | SLVT share of cells | at most 35% | 0.34% of the assembled block | `make own-checks` (t3 with p4) |
 | Scan shift through every chain | all chains shift | 20 chains, 39,410 flops | `make scan-sim-top` (t3) |
 | Partition starting utilization | 54% | 53.7% | `make floorplan-figures` |
-| Outlines | die area at most 14,381 um2 (partition) and 88,801 um2 (top), 2:1 | 14,380 um2 and 88,801 um2, 2.001 | `make floorplan-port floorplan-top` |
+| Outlines | die area at most 14,381 um2 (partition) and 88,801 um2 (top), the project's own goal from the outline at RTL freeze, not the specification's; 2:1 as specified | 14,380 um2 and 88,801 um2, 2.001 | `make floorplan-port floorplan-top` |
+| Size | the requirements' estimate: about 24,000 instances a partition, 17,000 at the top, 113,000 as placed | partition 48,283 instances at global route (p11; p16e3's final count of 189,057 includes fill); top 52,166 instances at global route (its first back-end run, frozen RTL); block 223,766 standard cells without taps, fill and decaps (t3 with p4) | run records [2026-12-22-partition-p11](runs/2026-12-22-partition-p11.rst), [2026-12-21-top-back-end](runs/2026-12-21-top-back-end.rst), [2026-12-21-partition-p4-top-t3](runs/2026-12-21-partition-p4-top-t3.rst) |
 | Channels between partitions | at most 10 um | 9.984 um | `make floorplan-top` |
+
+`DESC_DEPTH` is 8, the lowest value that the requirements accept, since every accepted value leaves the
+partition far above its estimate (plan, section Descriptor depth and size). Short-burst throughput scales
+with it.
 
 ## What is closed and what is open
 
