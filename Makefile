@@ -219,7 +219,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-port || status=1; \
 	$(MAKE) --no-print-directory final-top || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	for check in scan-sim-port scan-sim-top xcheck bench-read-select own-checks ir-partition-pins power-ir handoff; do \
+	for check in scan-sim-port scan-sim-top xcheck bench-read-select bench-repairs own-checks ir-partition-pins power-ir handoff; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	echo "signoff: finished, status $$status"; exit $$status

@@ -74,6 +74,25 @@ with ``u_fc_table3:alias:20:100`` ends with ``BIST_RESULT`` 0. The buffer BIST
 finds such a fault, because March C- walks the rows in both orders. The
 fault runs therefore put the tables' address faults into a lower row.
 
+Held start words and overlapping calendar slots
+-----------------------------------------------
+
+The ``malformed`` run ends with four rounds in which a 3-word burst's start
+word is held, three times behind a full queue whose output is stalled for 90
+cycles and once by a BIST run. In one round the second word follows right
+behind the start word. In the first round the rest of the burst follows 141
+and 142 cycles after the start word, and in the others after 63 quiet cycles
+from the rise of ``rx_ready``. Each round judges ``rx_ready`` at every edge
+while the start word waits, and checks that the whole burst leaves without
+error and that no error counter moves. The ``flowctl`` run ends with received
+calendar words that name one channel in a low slot as XOFF and in a high slot
+of the same word as XON, and checks that every transmit calendar word shows
+the channel XON. ``+test=held_start`` and ``+test=slot_overlap``
+run these parts alone. ``make bench-repairs`` (``tb/repair_negative.sh``)
+runs them on copies of the RTL with the receive stage's and the received
+calendar's repairs undone, and with the receive stage's idle count alone
+undone, and expects each to fail on its own check.
+
 Starvation
 ----------
 

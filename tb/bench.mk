@@ -5,7 +5,7 @@ NETLIST_BENCH_DIR ?= $(BUILD)/netlist_bench
 NETLIST_BENCH_JOBS ?= 2
 NETLIST_BENCH_SEEDS ?= 1 2 3
 
-.PHONY: bench-faults bench-netlist bench-read-select
+.PHONY: bench-faults bench-netlist bench-read-select bench-repairs
 
 # The BIST run of design.json's bench, with its faults in one partition's buffer and in one table
 BIST_FAULT_RUN := $(shell python3 -c 'import json; print(next(entry for entry in json.load(open("design.json"))["bench"]["plusargs"] if entry.startswith("+test=bist ")))')
@@ -42,3 +42,8 @@ bench-netlist: $(PORT)/1_synth.v $(TOP)/1_synth.v
 # ack_rdata rests, shown to stop the config run on a copy of the RTL that moves read_select early
 bench-read-select:
 	READ_SELECT_BUILD=$(BUILD)/read_select tb/read_select_negative.sh
+
+# The held_start and slot_overlap runs shown to fail on copies of the RTL with the receive stage's
+# and the received calendar's repairs undone, and with the receive stage's idle count alone undone
+bench-repairs:
+	REPAIRS_BUILD=$(BUILD)/repairs tb/repair_negative.sh

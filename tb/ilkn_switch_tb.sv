@@ -1118,10 +1118,9 @@ module ilkn_switch_tb;
     check_counters();
   endtask
 
-  task automatic run_malformed();
+  task automatic malformed_cases();
     logic [255:0] data;
     longint words_before [PORTS];
-    bring_up();
     set_spread_routes(8);
     sources(4'hF, 4'hF, 1, 8, 10, 1);
     core_cycles(200);
@@ -1205,6 +1204,246 @@ module ilkn_switch_tb;
         fail($sformatf("port %0d did not see every malformed case", p));
   endtask
 
+  // Held start words
+
+  // Wait for the next falling edge and let the port drivers and monitors run first
+  task automatic settle_cycle();
+    @(negedge clk_core);
+    #(SETTLE);
+  endtask
+
+  // Read RX_BURSTS to RX_DISCARDED of one input, then TX_BURSTS and TX_ERRORS of one output
+  task automatic read_burst_counters(int port, int destination, output int counts [6]);
+    logic [31:0] value;
+    bit error;
+    for (int k = 0; k < 6; k++) begin
+      ahb_raw(0, 16'(16'h1200 + 16'h400 * ((k < 4) ? port : destination) + 4 * k), 0, 3'd2, value, error);
+      counts[k] = error ? -1 : int'(value[15:0]);
+    end
+  endtask
+
+  // Send a 3-word burst whose start word must wait, for room behind a stalled output or for a BIST
+  // run, and judge rx_ready at every edge. The stalled output is released 90 edges after the start
+  // word. With late clear the rest of the burst follows at 141 and 142 edges after the start word,
+  // otherwise after 63 quiet edges from the rise of rx_ready, within the link time-out.
+  task automatic held_burst(int port, int destination, int channel, bit behind, bit late, bit by_bist);
+    logic [255:0] data [3];
+    logic [5:0] out_channel;
+    longint start_edge;
+    longint rise_edge;
+    int quiet;
+    int limit;
+    bit pushed;
+    bit capture;
+    bit delivered;
+    word_t word;
+    word_t seen [$];
+
+    out_channel = model.remap[port][channel][5:0];
+    data[0] = {~src_data[port][255:32], burst_tag(port, 8'(channel))};
+    data[1] = ~data[0];
+    data[2] = {data[0][127:0], data[0][255:128]};
+    limit = by_bist ? 30000 : 2000;
+
+    // Start word, with the second word right behind it when asked
+    add_word(port, data[0], 8'(channel), 1, 0, 32, 0);
+    if (behind)
+      add_word(port, data[1], 8'(channel), 0, 0, 32, 0);
+    start_edge = cycle;
+    do
+      settle_cycle();
+    while (!(rx_taken[port] && rx_start[port] && rx_data[port] == data[0]) && cycle < start_edge + 200);
+    if (!rx_taken[port]) begin
+      fail($sformatf("port %0d did not take the start word of its held burst", port));
+      return;
+    end
+    start_edge = cycle;
+    rise_edge = 0;
+    quiet = 0;
+    pushed = 0;
+    capture = 0;
+    delivered = 0;
+
+    while (!delivered && cycle < start_edge + limit) begin
+      settle_cycle();
+
+      // Release the stalled output
+      if (!by_bist && cycle == start_edge + 89)
+        set_tx(4'(1 << destination), TX_ALWAYS);
+
+      // Two more words may be taken behind the start word, then rx_ready must stay low until room
+      // appears. A partition's BIST run lasts about 5,500 cycles and the start word comes 1,000
+      // cycles into it, so the wait for a BIST run must last 1,000 cycles at least.
+      if (rise_edge == 0 && cycle >= start_edge + 3 && rx_ready[port] === 1'b1) begin
+        rise_edge = cycle;
+        note($sformatf("rx_ready of port %0d rose %0d edges after its held start word", port,
+                       rise_edge - start_edge));
+        if (cycle == start_edge + 3)
+          fail($sformatf("rx_ready of port %0d high at the third edge after its start word, which waits", port));
+        else if (!by_bist && cycle <= start_edge + 90)
+          fail($sformatf("rx_ready of port %0d rose %0d edges after its start word, before output %0d was released",
+                         port, rise_edge - start_edge, destination));
+        else if (by_bist && cycle < start_edge + 1000)
+          fail($sformatf("rx_ready of port %0d rose %0d edges after its start word, before the BIST march could end",
+                         port, rise_edge - start_edge));
+
+        // The model counts quiet edges from the start word, but the burst opens at its admission,
+        // which lies among the edges with rx_ready low
+        model.rx_quiet[port] = 1;
+      end
+
+      // Rest of the burst
+      if (rise_edge != 0 && rx_ready[port] === 1'b1 && !rx_taken[port])
+        quiet++;
+      if (!pushed && ((!late && cycle == start_edge + 140) || (late && quiet == 63))) begin
+        if (!behind)
+          add_word(port, data[1], 8'(channel), 0, 0, 32, 0);
+        add_word(port, data[2], 8'(channel), 0, 1, 20, 0);
+        pushed = 1;
+        if (late)
+          note($sformatf("rest of the burst follows 63 quiet edges after rx_ready rose on port %0d", port));
+      end
+
+      // Collect the burst at its output
+      if (tx_valid[destination] === 1'b1 && tx_ready[destination]) begin
+        word.data = tx_data[destination];
+        word.channel = tx_channel[destination];
+        word.start = tx_start[destination];
+        word.last = tx_end[destination];
+        word.bytes = tx_bytes[destination];
+        word.error = tx_error[destination];
+        if (word.start && word.data == data[0])
+          capture = 1;
+        if (capture) begin
+          seen.push_back(word);
+          delivered = word.last;
+        end
+      end
+    end
+
+    // Whole burst without error
+    if (!delivered) begin
+      fail($sformatf("held burst of port %0d did not leave output %0d in %0d cycles", port, destination, limit));
+    end else if (seen[seen.size() - 1].error) begin
+      fail($sformatf("held burst of port %0d left output %0d as %0d words, closed by a filler", port,
+                     destination, seen.size()));
+    end else if (seen.size() != 3) begin
+      fail($sformatf("held burst of port %0d left output %0d as %0d words, not 3", port, destination,
+                     seen.size()));
+    end else begin
+      for (int n = 0; n < 3; n++) begin
+        word = '0;
+        word.data = data[n];
+        word.channel = {2'b00, out_channel};
+        word.start = n == 0;
+        word.last = n == 2;
+        word.bytes = (n == 2) ? 6'd20 : 6'd32;
+        if (seen[n] !== word)
+          fail($sformatf("held burst of port %0d, word %0d at output %0d: got %s, expected %s", port, n,
+                         destination, model.describe(seen[n]), model.describe(word)));
+      end
+    end
+  endtask
+
+  // One held burst between counter reads. Without BIST, nine 8-word bursts behind a stalled output
+  // fill the queue first. With the transmit buffer and the crossbar full, 57 words stay queued.
+  task automatic held_start_round(int port, int destination, int channel, bit behind, bit late,
+                                  bit by_bist);
+    int start_counts [6];
+    int end_counts [6];
+    int bursts;
+    logic [31:0] value;
+    bit error;
+    int polls;
+    string setting;
+
+    if (by_bist)
+      setting = "BIST run";
+    else
+      setting = "queue full behind a stalled output";
+    if (behind)
+      setting = {setting, ", one word behind it"};
+    if (late)
+      setting = {setting, ", rest at the time-out edge"};
+    note($sformatf("held start word on port %0d for output %0d: %s", port, destination, setting));
+    set_route(port, channel, 1, destination, channel - 16);
+    read_burst_counters(port, destination, start_counts);
+    bursts = 1;
+
+    if (!by_bist) begin
+      set_tx(4'(1 << destination), TX_STOP);
+      for (int n = 0; n < 9; n++)
+        add_burst(port, 8'(channel), BURST_WORDS, 32);
+      bursts = 10;
+      wait_port_sent(port, 400);
+      core_cycles(40);
+      ahb_raw(0, 16'(16'h1110 + 16'h400 * port + 4 * destination), 0, 3'd2, value, error);
+      note($sformatf("VOQ_FILL[%0d][%0d] = %0d", port, destination, value));
+      if (error || value[6:0] <= 7'd56)
+        fail($sformatf("VOQ_FILL[%0d][%0d] = %0d leaves room for the next start word", port, destination, value));
+    end else begin
+      ahb_write(16'h0008, 1);
+      model.tables_unknown();
+
+      // The partitions begin with the first table pass, once its 128 rows are written on clk_fabric,
+      // so the start word follows well after that
+      read_status(value);
+      if (!value[1])
+        fail("STATUS does not show BIST busy after the start");
+      core_cycles(1000);
+    end
+
+    // Poll a BIST run to its end beside the burst
+    fork
+      held_burst(port, destination, channel, behind, late, by_bist);
+      if (by_bist) begin
+        polls = 0;
+        do begin
+          core_cycles(200);
+          read_status(value);
+          polls++;
+        end while (value[1] && polls < 200);
+        if (value[4:1] !== 4'b0010)
+          fail($sformatf("STATUS 0x%h after the BIST run, expected 0x04", value[4:0]));
+      end
+    join
+
+    wait_drained();
+    read_burst_counters(port, destination, end_counts);
+    note($sformatf("port %0d: RX_BURSTS %0d to %0d, RX_TRUNCATED %0d to %0d, RX_DISCARDED %0d to %0d, TX_ERRORS[%0d] %0d to %0d",
+                   port, start_counts[0], end_counts[0], start_counts[2], end_counts[2], start_counts[3],
+                   end_counts[3], destination, start_counts[5], end_counts[5]));
+    if (end_counts[0] != start_counts[0] + bursts || end_counts[4] != start_counts[4] + bursts)
+      fail($sformatf("RX_BURSTS[%0d] rose by %0d and TX_BURSTS[%0d] by %0d, expected %0d", port,
+                     end_counts[0] - start_counts[0], destination, end_counts[4] - start_counts[4], bursts));
+    if (end_counts[1] != start_counts[1] || end_counts[2] != start_counts[2] ||
+        end_counts[3] != start_counts[3] || end_counts[5] != start_counts[5])
+      fail($sformatf("held burst of port %0d changed RX_DROPPED, RX_TRUNCATED, RX_DISCARDED or TX_ERRORS[%0d]",
+                     port, destination));
+  endtask
+
+  // Round 0 keeps the rest of the burst to fixed edges, round 2 sends one word behind the start word
+  // and round 3 holds it for a BIST run
+  task automatic held_start_rounds();
+    int ports [4];
+    int destinations [4];
+    ports = '{1, 2, 3, 0};
+    destinations = '{2, 0, 3, 1};
+    for (int round = 0; round < 4; round++)
+      held_start_round(ports[round], destinations[round], 48 + round, round == 2, round != 0, round == 3);
+  endtask
+
+  // The held_start run is the malformed run's held rounds alone
+  task automatic run_malformed();
+    bring_up();
+    if (test_name == "malformed")
+      malformed_cases();
+
+    // Start words held for room and for a BIST run, on quiet ports
+    held_start_rounds();
+    check_counters();
+  endtask
+
   // Received table 2N: slot s is channel (3s + N) mod 16, every 7th slot empty.
   // Transmit table 2N+1: slot s is channel s mod 16, every 5th slot empty.
   function automatic logic [63:0] flowctl_row(int table_index, int row);
@@ -1227,7 +1466,7 @@ module ilkn_switch_tb;
     cal_rx_plan[port].push_back(item);
   endtask
 
-  task automatic run_flowctl();
+  task automatic flowctl_cases();
     logic [31:0] fill;
     logic [31:0] value;
     logic [63:0] row;
@@ -1235,7 +1474,6 @@ module ilkn_switch_tb;
     longint base;
     longint checked;
     bit error;
-    bring_up();
 
     // Routes: channels 0 to 11 of input N to output c mod 4, 12 to 15 disabled
     for (int p = 0; p < PORTS; p++)
@@ -1452,6 +1690,143 @@ module ilkn_switch_tb;
     ahb_raw(0, table_address_of(6, 0, 0), 0, 3'd2, value, error);
     if (error || value !== row[31:0])
       fail("table 6 row 0 not readable after disable");
+  endtask
+
+  // Overlapping received slots
+
+  // Received word 0 of output `destination` names channel 5 in slots 3 and 12 and channel 9 in slots 2
+  // and 13, channel 20 in slot 4 alone and channel 21 in slot 11 alone. The transmit table of `port`
+  // names channels 5, 9, 20, 21 and 30 in turn, each mapped to the same channel of `destination`.
+  // Channel 30 is in no received slot. Every received word turns channel 5 off in its first row and
+  // on again in its second, and channel 9 the other way round, so no transmit word may show either.
+  task automatic slot_overlap_case(int port, int destination);
+    int slot_channel [15];
+    int channels [5];
+    int judged [4];
+    logic [63:0] row;
+    logic [15:0] received;
+    longint first_word;
+    longint phase_word;
+    longint phase_end;
+    int spacing;
+    bit phase;
+    bit value;
+    bit expected;
+
+    channels = '{5, 9, 20, 21, 30};
+    note($sformatf("received slots 3 and 12 of output %0d on one channel, read by the transmit calendar of port %0d",
+                   destination, port));
+    for (int k = 0; k < 5; k++)
+      set_route(port, channels[k], 1, destination, channels[k]);
+
+    // Received table: two rows of word 0
+    row = '0;
+    row[8 * 2 +: 8] = {2'b10, 6'd9};
+    row[8 * 3 +: 8] = {2'b10, 6'd5};
+    row[8 * 4 +: 8] = {2'b10, 6'd20};
+    write_table_row(2 * destination, 0, row);
+    row = '0;
+    row[8 * 3 +: 8] = {2'b10, 6'd21};
+    row[8 * 4 +: 8] = {2'b10, 6'd5};
+    row[8 * 5 +: 8] = {2'b10, 6'd9};
+    write_table_row(2 * destination, 1, row);
+
+    // Transmit table: slot s names channel s mod 5 of the list, slot 15 is empty
+    for (int r = 0; r < 2; r++) begin
+      row = '0;
+      for (int b = 0; b < 8; b++)
+        if (8 * r + b < 15) begin
+          slot_channel[8 * r + b] = channels[(8 * r + b) % 5];
+          row[8 * b +: 8] = {2'b10, 6'(slot_channel[8 * r + b])};
+        end
+      write_table_row(2 * port + 1, r, row);
+    end
+    ahb_write(16'(16'h0020 + 4 * (2 * destination)), 16);
+    ahb_write(16'(16'h0020 + 4 * (2 * port + 1)), 16);
+
+    // Let the remap writes reach the scanner before the transmit table starts
+    core_cycles(STATUS_SETTLE);
+    set_tables(8'((1 << (2 * destination)) | (1 << (2 * port + 1))));
+
+    // Four phases that swap channels 20 and 21, received words 2 to 5 cycles apart
+    first_word = -1;
+    spacing = 0;
+    for (int phase_index = 0; phase_index < 4; phase_index++) begin
+      phase = phase_index[0];
+      phase_word = -1;
+      judged[phase_index] = 0;
+      phase_end = cycle + 600;
+      while (cycle < phase_end) begin
+        settle_cycle();
+
+        // Queue the next received word
+        if (cal_rx_valid[destination] && cal_rx_status[destination][4] == phase) begin
+          if (first_word < 0)
+            first_word = cycle;
+          if (phase_word < 0)
+            phase_word = cycle;
+        end
+        if (spacing > 0) begin
+          spacing--;
+        end else if (cal_rx_plan[destination].size() == 0) begin
+          received = 16'($urandom());
+          received[2] = 1'b1;
+          received[3] = 1'b0;
+          received[4] = phase;
+          received[11] = !phase;
+          received[12] = 1'b1;
+          received[13] = 1'b0;
+          send_cal_rx(destination, 1, received);
+          spacing = $urandom_range(3, 1);
+        end
+
+        // Judge every transmit word
+        if (cal_tx_valid[port] === 1'b1 && cal_tx_ready[port]) begin
+          for (int slot = 0; slot < 15; slot++) begin
+            value = cal_tx_status[port][slot];
+            case (slot_channel[slot])
+              5, 30: begin
+                if (!value)
+                  fail($sformatf("transmit calendar word of port %0d shows XOFF in slot %0d for channel %0d of output %0d, which stays XON",
+                                 port, slot, slot_channel[slot], destination));
+              end
+              9: begin
+                if (value && first_word >= 0 && cycle >= first_word + STATUS_SETTLE)
+                  fail($sformatf("transmit calendar word of port %0d shows XON in slot %0d for channel 9 of output %0d, which stays XOFF",
+                                 port, slot, destination));
+              end
+              default: begin
+                expected = (slot_channel[slot] == 20) ? phase : !phase;
+                if (phase_word >= 0 && cycle >= phase_word + STATUS_SETTLE) begin
+                  judged[phase_index]++;
+                  if (value != expected)
+                    fail($sformatf("transmit calendar word of port %0d shows status %0d in slot %0d for channel %0d of output %0d, %0d cycles after it changed",
+                                   port, value, slot, slot_channel[slot], destination, cycle - phase_word));
+                end
+              end
+            endcase
+          end
+        end
+      end
+      note($sformatf("phase %0d: %0d slots of channels 20 and 21 judged", phase_index, judged[phase_index]));
+      if (judged[phase_index] == 0)
+        fail($sformatf("no transmit calendar slot of channels 20 and 21 judged in phase %0d", phase_index));
+    end
+
+    // Stop the received words and close the tables
+    core_cycles(20);
+    set_tables(8'h00);
+  endtask
+
+  // The slot_overlap run is the flowctl run's overlapping slots alone
+  task automatic run_flowctl();
+    bring_up();
+    if (test_name == "flowctl")
+      flowctl_cases();
+
+    // Two received slots of one word on one channel, read by two transmit calendars in turn
+    for (int pair = 0; pair < 2; pair++)
+      slot_overlap_case(pair ? 3 : 1, pair ? 0 : 2);
   endtask
 
   task automatic run_config();
@@ -2185,7 +2560,7 @@ module ilkn_switch_tb;
       seed = 1;
     void'($urandom(seed));
 
-    if (test_name == "config" || test_name == "bist")
+    if (test_name == "config" || test_name == "bist" || test_name == "malformed" || test_name == "held_start")
       watchdog_cycles = 100000;
     if (test_name == "short")
       watchdog_cycles = 120000;
@@ -2195,8 +2570,8 @@ module ilkn_switch_tb;
       "latency": run_latency();
       "random": run_random();
       "short": run_short();
-      "malformed": run_malformed();
-      "flowctl": run_flowctl();
+      "malformed", "held_start": run_malformed();
+      "flowctl", "slot_overlap": run_flowctl();
       "config": run_config();
       "resets": run_resets();
       "bist": run_bist();
