@@ -565,9 +565,12 @@ What your chip must provide
 Current figures
 ---------------
 
-Partition p4 and top t3 are the latest runs (run record
-*Partition p4 and top t3*, ``runs/2026-12-21-partition-p4-top-t3.rst``). The
-top t3 was built on p4's views. Its sign-off checks were run in groups, and
+Each figure names its run. The power and the partition's drop come from the
+route-stage database of partition p18, the first layout of the present RTL
+(run record ``runs/2026-12-24-receive-calendar-repair.rst``). The other
+figures come from partition p4 and top t3 (run record *Partition p4 and top
+t3*, ``runs/2026-12-21-partition-p4-top-t3.rst``). The top t3 was built on
+p4's views. Its sign-off checks were run in groups, and
 the figures named *t3 sign-off* come from the group of every check except
 routing, drc and lvs. Slow-corner figures that involve the macros rest on
 their derated typical Liberty.
@@ -631,18 +634,22 @@ their derated typical Liberty.
      - t3 with p4, ``make own-checks``
    * - Static IR drop, partition, VDD and VSS
      - 0.5%
-     - 0.748%, 0.693% at the workload's power (0.935%, 0.866% at 1.25
-       times), counting each macro at its view's power
-     - ``make power-ir``, p6
+     - 0.470%, 0.492% at 103.29 mW, with 2.5 mW added to each macro's view
+     - p18 route stage, sign-off ``ir``
    * - Static IR drop, top, VDD and VSS
      - 1.9%
      - 9.06%, 8.71%, with each partition's whole current drawn at one node
      - t3 sign-off
-   * - Power at the power-virus workload
+   * - Power under the bench's workload run, partition
      -
-     - 430.25 mW for the block (about 0.61 A at 0.7 V), 87.27 mW a
-       partition, each macro at its typical view's power (6.19 mW a buffer
-       macro, 4.50 mW a table)
+     - 103.29 mW at TT, 69.80 mW of it in the eight macros (8.72 mW a
+       macro, its typical view's power with 2.5 mW added)
+     - p18 route stage, sign-off ``power``
+   * - Power under the bench's workload run, block
+     -
+     - 430.25 mW (about 0.61 A at 0.7 V), 87.27 mW a partition, each macro
+       at its typical view's power alone (6.19 mW a buffer macro, 4.50 mW a
+       table)
      - ``make power-ir``, t4 with four partitions of p6
    * - Scan chain lengths
      -

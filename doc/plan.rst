@@ -457,13 +457,15 @@ more flip-flops than planned.
 
 The workload gives far more. Under the bench's workload run the kit's typical
 macro view draws 6.19 mW a buffer macro and 4.50 mW a table, where the
-specification counts 2.5 mW, and the analysis counts each macro at its view's
-power with nothing added. A partition then draws 87.27 mW (49.56 mW of it in
-its eight macros), the top's own cells and tables 81.17 mW, and the block
-430.25 mW, about 4.8 W/mm2 (``make power-ir`` on p6 and t4). Counted at
-2.5 mW a macro, the block would draw 296 mW. The ``power`` and ``ir``
-sign-off checks stop on the macro power of 0.0 that the limits set, so
-``make power-ir`` gives these figures and the partition's drop.
+specification counts 2.5 mW. The ``power`` and ``ir`` sign-off checks add the
+specification's 2.5 mW to each macro's view, so they count no less than it
+does. On the route-stage database of partition p18 the ``power`` check reads
+103.29 mW at TT (69.80 mW of it in the eight macros), and the ``ir`` check
+0.470% on VDD and 0.492% on VSS against the partition's 0.5%. The project's
+``make power-ir`` counts each macro at its view's power alone. On the same
+database it reads 87.31 mW and a drop of 0.452% on VDD and 0.501% on VSS. On
+p6 and t4 it gave 81.17 mW for the top's own cells and tables and 430.25 mW
+for the block, about 4.8 W/mm2.
 
 The drop at the top is judged by the project's own check
 ``ir-partition-pins`` and not by the ``ir`` sign-off check. OpenROAD's
@@ -476,9 +478,8 @@ the partition's M5-M6 vias, each with the current that the partition's own
 run draws there. The top's cells and tables keep their power, and the bumps
 and layer resistances are those of the sign-off run. Adding the two worst
 drops is pessimistic, because the top's worst pin and the partition's worst
-cell do not lie at one place. While the sign-off ``ir`` runs stop on the
-limits' macro power, the check has no run to read and fails. Its last figures
-are from t3 and p4.
+cell do not lie at one place. The check needs the sign-off ``ir`` runs of
+both levels on the same layouts, and its last figures are from t3 and p4.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1018,4 +1019,19 @@ Commit       Change and reason
              give that path two core periods (section Own checks), which needs
              a proof or a bench assertion. Simulation only; synthesis
              ignores assertions, and the synthesized top was unchanged.
+``8e2f019``  ``port_rx`` lowers ``rx_ready`` from the cycle after its stage
+             holds a start word that is not admitted, for room or for a
+             BIST run, and holds its idle count at zero until the admission.
+             ``fc_rx_calendar`` holds the status that a word's first row
+             gives for one cycle and applies the second row over it, so that
+             both rows take effect at one edge. Reason: two failing bench
+             runs. In the first, ``rx_ready`` stayed high while a start word
+             waited for room, and a sender that then paused lost the rest of
+             its burst to the time-out at the admission (``held_start``). In
+             the second, a transmit calendar word showed a lower slot's XOFF
+             for a channel that a higher slot of the same received word
+             names XON (``slot_overlap``). ``make bench-repairs`` shows both
+             runs failing on copies of the RTL with the changes undone. The
+             partition's synthesis gives 38,336 cells and keeps its outline;
+             the top's gives 38,928 cells (36,633 before, 264 more flops).
 ============ ================================================================

@@ -166,7 +166,14 @@ table lists the survivors of each level's mutant check before the tests above
 were added, and what now answers each one. With these tests the top's check
 (``signoff run signoff/ilkn_switch.toml --only mutants``) catches 30 of 30
 mutants and 19 of 20 in control logic, and the one left is the equivalent
-bridge mutant. The partition's check has not been run again with them.
+bridge mutant. On the RTL of commit ``8e2f019`` the partition's check
+(``signoff run signoff/ilkn_port.toml --only mutants``) passes and leaves four
+survivors: the BIST engine's ``state == STATE_IDLE`` inverted in
+``u_bist.bist_fail`` and ``commit_words != '0`` stuck at 0 in
+``u_read_engine.first_read``, which the ``bist`` and ``rate`` runs answer in
+the table below but do not catch in that check's run, the open ``fill_count``
+mutant and the equivalent ``arb_report`` reset. Why the first two survive in
+that check was not found.
 
 .. list-table::
    :header-rows: 1

@@ -121,6 +121,11 @@ Date       Level       Stage          WNS (ps) TNS (ps)  Hold  Overflow  DRC    
 2026-12-24 ilkn_switch detailed route -54.4    -2,802    +3.1  n/r       294    65,868       `band tree <2026-12-24-band-tree.rst>`_ (t11, eleven rounds)
 2026-12-24 ilkn_switch final          -8.0     -59       +3.1  n/r       1,112  65,868       `band tree <2026-12-24-band-tree.rst>`_ (t11, ECO on)
 2026-12-24 ilkn_switch sign-off       -8.0     -59       +3.1  n/r       378    n/r          `band tree <2026-12-24-band-tree.rst>`_ (t11, slack, electrical, clocks, routing)
+2026-12-24 ilkn_port   placement      +1.0     0         n/r   n/r       n/r    8,516        `repairs <2026-12-24-receive-calendar-repair.rst>`_ (p18, repaired RTL)
+2026-12-24 ilkn_port   clock tree     +10.2    0         +12.5 n/r       n/r    8,873        `repairs <2026-12-24-receive-calendar-repair.rst>`_ (p18)
+2026-12-24 ilkn_port   global route   -52.1    -219      -5.7  32        n/r    8,993        `repairs <2026-12-24-receive-calendar-repair.rst>`_ (p18)
+2026-12-24 ilkn_port   detailed route -75.9    -3,835    -4.9  n/r       378    8,993        `repairs <2026-12-24-receive-calendar-repair.rst>`_ (p18, ten rounds, extraction of the route stage)
+2026-12-24 ilkn_switch global route   -11.0    -40       -1.4  251       n/r    66,166       `repairs <2026-12-24-receive-calendar-repair.rst>`_ (t12, p18 route-stage views)
 ========== =========== ============== ======== ========= ===== ========= ====== ============ ==========================
 
 n/r: not reached at that stage (hold is judged after the clock tree, DRC

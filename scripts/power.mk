@@ -2,10 +2,9 @@
 
 .PHONY: power-ir
 
-# Sign-off's power and ir checks stop on the locked limits' macro power of 0.0, which the command
-# refuses. This check stands in. It simulates each routed level under the bench's workload run,
-# sums the partition's power at TT and solves its grid from the M6 supply pins, and adds the top's
-# own cells to four partitions.
+# A check beside sign-off's power and ir. It simulates each routed level under the bench's workload
+# run, sums the partition's power at TT with each macro at its view's power and solves its grid from
+# the M6 supply pins, and adds the top's own cells to four partitions.
 POWER_PORT_ODB ?= $(PORT)/6_final.odb
 POWER_PORT_SPEF ?= $(PORT)/6_final.spef
 POWER_PORT_VIEW ?= $(PORT)/views/ilkn_port_typical.lib

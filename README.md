@@ -18,16 +18,24 @@ calendar tables in the band.
 
 The design is not signed off. The RTL is frozen at commit `877c63a` (see [doc/plan.rst](doc/plan.rst),
 section RTL freeze, which lists the later changes with their reasons: simulation-only code, one
-register of the partition's BIST engine given a copy for each slice's macro pair, and the band's
-one-hot table read select). Bench figures come from
-`signoff run --only bench` on the RTL. The partition's figures come from
-p16e3: the flow of this commit at twelve threads, with placement blockages under the macros'
+register of the partition's BIST engine given a copy for each slice's macro pair, the band's
+one-hot table read select, and at commit `8e2f019` the receive stage's `rx_ready` while a start word
+is held and the received calendar's two rows applied at one edge). Bench figures come from
+`signoff run --only bench` on the RTL.
+
+The layout of the RTL of `8e2f019` is not finished: partition p18 has reached its route stage
+(378 router markers, setup -75.9 ps at SS and hold -4.9 ps at FF on its extraction, before any ECO
+pass), and top t12 its global route on p18's route-stage views (setup -11.0 ps at SS, overflow 251).
+Sign-off `power` and `ir` ran on p18's route stage only (run record
+[2026-12-24-receive-calendar-repair](runs/2026-12-24-receive-calendar-repair.rst)). Every other
+layout figure below is of the RTL before `8e2f019`. The partition's figures come from
+p16e3, the flow of this commit at twelve threads with placement blockages under the macros'
 pin-edge corners, a clock stage at global route, ten rounds of detailed routing and three ECO
 passes whose repairs each read the extraction again, the third routing only the nets that it
 changed (run records [2026-12-23-partition-p16](runs/2026-12-23-partition-p16.rst) and
 [2026-12-23-partition-p16e3-top-t7](runs/2026-12-23-partition-p16e3-top-t7.rst)), and from a whole
 sign-off run on it; beside them the table gives p16e1 (one ECO pass) and p16e2 (two).
-Top figures come from top t11, the top of this commit (`804e555` for its flow) built on p16e3's
+Top figures come from top t11, the top of the RTL before `8e2f019` with this commit's flow, built on p16e3's
 views with the read-back exception, one clock tree for the band and its ECO stage on, and from t10,
 the same changes on the views of p16's route stage before the global route stage's balance and slew
 margin (run record [2026-12-24-band-tree](runs/2026-12-24-band-tree.rst)), for the top's global
@@ -45,15 +53,15 @@ the macro's typical-only Liberty derated by 10%, so it is an estimate.
 | Output rate with `tx_ready` high two cycles in three | at least 60% of cycles | 66.67% | bench `test=rate` |
 | Coverage of lines and branches | at least 90% at each level | 99.4% and 99.4% partition, 99.1% and 98.8% top | `signoff run --only coverage` |
 | Memory BIST over all 40 macros | passes, and fails on a faulty macro | passes on RTL and both synthesized netlists; fails with the right status on a faulty buffer macro and a faulty table | bench `test=bist`, `make bench-faults bench-netlist` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN on p16e3, whole run: 21 checks pass (among them bench, coverage, mutants, equiv, rtl, gatesim, structure, placement, grid, macros, parasitics, corners, clocks, sdc, constrained, exceptions, goals); routing (322 markers), drc (10 markers in 5 judged rules on 36 of 168 windows), lvs (40 traced shorts), slack, electrical and record open; power and ir stop on the locked `power.macro_mw = 0.0` (`tool:` rows). p16e2: routing 475, drc 14, lvs 68; p16e1: 511, 36 and 70 | `signoff run signoff/ilkn_port.toml` on p16e3, p16e2 and p16e1 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN on p16e3, whole run: 21 checks pass (among them bench, coverage, mutants, equiv, rtl, gatesim, structure, placement, grid, macros, parasitics, corners, clocks, sdc, constrained, exceptions, goals); routing (322 markers), drc (10 markers in 5 judged rules on 36 of 168 windows), lvs (40 traced shorts), slack, electrical and record open; power and ir stopped on the earlier limit of 0.0 mW a macro, and pass on p18's route stage with the locked 2.5 mW. p16e2: routing 475, drc 14, lvs 68; p16e1: 511, 36 and 70 | `signoff run signoff/ilkn_port.toml` on p16e3, p16e2 and p16e1 |
 | Partition setup and hold | met at SS and FF | setup -9.5 ps SS (`u_voq.stream_open` into a slice-3 macro's read address, 3 endpoints), met at TT and FF; hold met at every corner and mode (+5.1 ps FF); 55 slew pins at SS (p16e2: setup -8.6 ps, hold -20.4 ps FF; p16e1: -17.8 ps and -15.7 ps) | `signoff run signoff/ilkn_port.toml` on p16e3 |
 | Partition routing | 0 router markers | 337 router markers after the third ECO pass's ten rounds on the nets that it changed (p16e2: 485, p16e1: 522 after routing the whole partition again; the route stage 684 after ten rounds, 48 min at twelve threads, 19.3 GB peak); sign-off's routing check counts 322, its lvs traces 40 shorts and its deck finds 10 markers in judged rules on the 36 windows that it ran | `make final-port THREADS=12 PORT_ROUTE_ROUNDS=9` and `signoff run` (p16e3) |
-| Partition static IR drop | 0.5% | 0.629% (VDD) and 0.507% (VSS) at the workload's 86.66 mW, 0.787% and 0.634% at 1.25 times (p6: 0.748% and 0.693%); sign-off's `ir` stops on the locked `power.macro_mw = 0.0` (`tool:` row) | `make power-ir` (p9) |
-| Power at the workload | (no limit; plan estimate 180 mW) | 430.25 mW for the block, 87.27 mW a partition, each macro at its view's power (6.19 mW a buffer macro, 4.50 mW a table) | `make power-ir` (t4 with four partitions of p6) |
+| Partition static IR drop | 0.5% | sign-off `ir` passes: 0.470% (VDD) and 0.492% (VSS) at 103.29 mW; `make power-ir` reads 0.452% and 0.501% at 87.31 mW, each macro at its view's power alone, and misses on VSS (p9: 0.629% and 0.507%) | `signoff run --only power,ir` and `make power-ir`'s partition part on p18's route stage |
+| Power at the workload | (no limit; plan estimate 180 mW) | partition 103.29 mW at TT, 69.80 mW of it in the macros with the locked 2.5 mW added to each macro's view (p18 route stage, sign-off `power`); block 430.25 mW, 87.27 mW a partition, each macro at its view's power alone (6.19 mW a buffer macro, 4.50 mW a table) | `signoff run --only power` (p18 route stage); `make power-ir` (t4 with four partitions of p6) |
 | Partition port-register skew | within 44.4 ps of the mean (plan: 35 ps) | 37.6 ps at SS on p16e3, none of 1,357 port registers over (p16e1: 36.2 ps; p12e2: 47.8 ps, failed) | `signoff run` on p16e3, p16e1 and p12e2 |
 | Top global-route overflow | 0 | 259 on t11, nearly all on the two clock trunk branches on M5 over the southern partitions, where the partitions leave no capacity (t10: 251, t8: 250; t6: 751, of which 501 on one tie-low net, now a tie cell for each constant pin; t3: 7,222) | `make route-grt-top` (t11, t10, t8) |
 | Top routing | 0 router markers | t11: 294 after the route stage's eleven rounds (59 min at twelve threads, 11.7 GB peak), 1,112 after its ECO's route of the 60 nets that the repair changed and the 180 that markers named; sign-off's routing check counts 378, 148 of them traced shorts in the band at x 163 to 166 um. t10: 110 after the route stage and 92 after its ECO (sign-off 139); t9: 167 (sign-off 159), ECO off | `make final-top` and `signoff run --only routing` (t11, t10e, t9) |
-| Top sign-off | SIGNOFF PASS | not finished: on t11 slack, electrical and routing open, clocks passes (port-register skew 13.7 ps at SS); drc 28 markers in 5 judged rules on 190 of 946 windows on t10e (t9: 25 in 9; t4: 1,113 in 19), not run on t11; on t4 placement, grid, macros, structure, size, parasitics, corners, clocks, sdc, constrained and exceptions pass, power and ir stop on the locked `power.macro_mw = 0.0` (`tool:` rows), levels fails on the partition's run; exceptions passed on t11's synthesized top in an early run | `signoff run signoff/ilkn_switch.toml --only ...` on t11, t10e, t9 and t4 |
+| Top sign-off | SIGNOFF PASS | not finished: on t11 slack, electrical and routing open, clocks passes (port-register skew 13.7 ps at SS); drc 28 markers in 5 judged rules on 190 of 946 windows on t10e (t9: 25 in 9; t4: 1,113 in 19), not run on t11; on t4 placement, grid, macros, structure, size, parasitics, corners, clocks, sdc, constrained and exceptions pass, power and ir stopped on the earlier limit of 0.0 mW a macro and have not run on a top since it was restored to 2.5 mW, levels fails on the partition's run; exceptions passed on t11's synthesized top in an early run | `signoff run signoff/ilkn_switch.toml --only ...` on t11, t10e, t9 and t4 |
 | Top setup and hold | met at SS and FF | t11: setup -8.0 ps SS in func on 13 endpoints (-59 ps in all), 12 in `u_arbiter` and one from `u_fc_table0`'s read data into `ack_rdata`; met at TT (+118.6 ps); hold met at every corner and mode (+3.1 ps FF); 63 slew pins at SS, 58 at FF. t10e (p16's route-stage views): -45.4 ps at the partitions' `tx_ready`, hold met, 278 slew pins; t9: -61.0 ps on the bridge's read-back, now given two cycles, hold -7.0 ps FF | `signoff run signoff/ilkn_switch.toml --only slack,electrical,clocks` on t11, t10e and t9 |
 | Top static IR drop | 1.9% on the top, 2.4% with the partition | 1.80% on the top's metal at the partitions' pins (VSS), 2.94% with the partition's own 1.14%; sign-off's `ir` reads 9.06%, where its analysis draws each partition's whole current at the middle of its pin shapes (`tool:` row) | `make ir-partition-pins` (t3 with p4) |
 | Flat timing of the assembled block | met at SS and FF | setup -9.5 ps SS in func (TNS -144.9 ps), the partitions' own `u_voq.stream_open` path, then the top's arbiter at -8.0 ps; hold met in both modes at SS and FF (+3.1 ps FF); scan_shift met; the scan-input paths are excepted in func, proven by `scan-inputs` (t8 with p16e3: setup -46.6 ps, hold -1.4 ps) | `make flat-timing` (t11 with p16e3) |
@@ -62,7 +70,7 @@ the macro's typical-only Liberty derated by 10%, so it is an estimate.
 | Scan shift through every chain | all chains shift | 20 chains, 39,410 flops | `make scan-sim-top` (t3) |
 | Partition starting utilization | 54% | 53.7% | `make floorplan-figures` |
 | Outlines | die area at most 14,381 um2 (partition) and 88,801 um2 (top), the project's own goal from the outline at RTL freeze, not the specification's; 2:1 as specified | 14,380 um2 and 88,801 um2, 2.001 | `make floorplan-port floorplan-top` |
-| Size | the requirements' estimate: about 24,000 instances a partition, 17,000 at the top, 113,000 as placed | partition 48,283 instances at global route (p11; p16e3's final count of 189,057 includes fill); top 52,166 instances at global route (its first back-end run, frozen RTL); block 223,766 standard cells without taps, fill and decaps (t3 with p4) | run records [2026-12-22-partition-p11](runs/2026-12-22-partition-p11.rst), [2026-12-21-top-back-end](runs/2026-12-21-top-back-end.rst), [2026-12-21-partition-p4-top-t3](runs/2026-12-21-partition-p4-top-t3.rst) |
+| Size | the requirements' estimate: about 24,000 instances a partition, 17,000 at the top, 113,000 as placed | partition 48,954 instances at global route (p18; its final database's 189,949 include fill); top 54,674 at global route (t12), the four partitions among them; block 250,486 as placed (four partitions and the top's own 54,670) | run record [2026-12-24-receive-calendar-repair](runs/2026-12-24-receive-calendar-repair.rst) |
 | Channels between partitions | at most 10 um | 9.984 um | `make floorplan-top` |
 
 `DESC_DEPTH` is 8, the lowest value that the requirements accept, since every accepted value leaves the
@@ -71,7 +79,7 @@ with it.
 
 ## What is closed and what is open
 
-Closed: the RTL of both levels, frozen, with twelve bench runs, coverage and mutant checks at both
+Closed: the RTL of both levels, frozen, with fourteen bench runs, coverage and mutant checks at both
 levels in CI (30 of 30 mutants caught at the top); memory BIST shown to find stuck-at, address and
 coupling faults on RTL and netlists; the four-state simulation; the flow to GDS at both levels as
 make stages, with a routed-database ECO stage at each level; the top's band (global-route overflow
@@ -108,14 +116,17 @@ Open, each with its figure in the table above or in `signoff/pending`:
 - No whole `signoff run` of the top has finished on this machine; its checks run in groups with
   `--only` and their own `--out`. Its lvs stays a `tool:` row, last seen running out of memory on
   t3's layout with 6,942 traced shorts, and was not tried again on a layout that is still not clean.
-- The top's sign-off `ir` check draws each partition's whole current at one node (`tool:` row);
-  `make ir-partition-pins` stood in on t3 and p4 and missed 2.4% by 0.54 points, mostly through the
-  partition's own drop. It reads the sign-off `ir` runs, which now stop on the locked macro power,
-  so it cannot run on later layouts.
-- Sign-off's `power` and `ir` stop on the locked `power.macro_mw = 0.0` at both levels (signoff
-  1.6d, tried again on p6 in this pass, `tool:` rows). `make power-ir` stands in with the workload's
-  power and the partition's drop, which misses 0.5% (0.629% on p9, worst among the receive pins'
-  input and hold buffers between the macros of slice 0).
+- On t3 the top's sign-off `ir` check drew each partition's whole current at one node (`tool:`
+  row); `make ir-partition-pins` stood in on t3 and p4 and missed 2.4% by 0.54 points, mostly
+  through the partition's own drop. It reads the sign-off `ir` runs of both levels on the same
+  layouts, and has not run since, because no top of the present RTL is routed.
+- Sign-off's `power` and `ir` run again with the locked 2.5 mW a macro and pass on p18's route stage
+  (103.29 mW; 0.470% on VDD and 0.492% on VSS against 0.5%). They have not run on a final partition
+  database or on a top since. `make power-ir`'s partition part, which counts each macro at its
+  view's power alone, misses 0.5% on VSS by 0.001 points on the same database (0.501%).
+- The layout of the present RTL has reached only p18's route stage and t12's global route. The
+  figures of p16e3 and t11 are of the RTL before `8e2f019`; the partition's and the top's RTL both
+  changed, so neither earlier layout stands for the present design.
 - Flat insertion (625.7 ps on t11 with p16e3; 594.2 ps on t4 with p4), flat register skew (129.0 ps)
   and port-register skew (38.6 ps) miss at the assembled block; the trunk gained a branch to the
   band's one tap, and its buffers were not spread along it.
