@@ -567,7 +567,9 @@ Current figures
 
 Each figure names its run. The power and the partition's drop come from the
 route-stage database of partition p18, the first layout of the present RTL
-(run record ``runs/2026-12-24-receive-calendar-repair.rst``). The other
+(run record ``runs/2026-12-24-receive-calendar-repair.rst``), and the top's
+power and drop from top t12, built on p18's route-stage views (run record
+``runs/2026-12-25-eco-and-top-power.rst``). The other
 figures come from partition p4 and top t3 (run record *Partition p4 and top
 t3*, ``runs/2026-12-21-partition-p4-top-t3.rst``). The top t3 was built on
 p4's views. Its sign-off checks were run in groups, and
@@ -638,13 +640,23 @@ their derated typical Liberty.
      - p18 route stage, sign-off ``ir``
    * - Static IR drop, top, VDD and VSS
      - 1.9%
-     - 9.06%, 8.71%, with each partition's whole current drawn at one node
-     - t3 sign-off
+     - 9.04%, 8.69%, with each partition's whole current drawn at one node
+     - t12 sign-off ``ir`` (on p18's route-stage views)
+   * - Static IR drop at the partitions' pins, top's metal and with the
+       partition's own drop, VDD and VSS
+     - 1.9%, 2.4%
+     - 1.84% and 2.31%, 1.98% and 2.47% (``u_port2``)
+     - t12 with p18's route stage, ``make ir-partition-pins``
    * - Power under the bench's workload run, partition
      -
      - 103.29 mW at TT, 69.80 mW of it in the eight macros (8.72 mW a
        macro, its typical view's power with 2.5 mW added)
      - p18 route stage, sign-off ``power``
+   * - Power under the bench's workload run, block, sign-off
+     -
+     - 509.15 mW at TT: 95.99 mW in the top's own cells and tables, 103.29 mW
+       in each partition as its own run gives it
+     - t12 sign-off ``power`` (on p18's route-stage views)
    * - Power under the bench's workload run, block
      -
      - 430.25 mW (about 0.61 A at 0.7 V), 87.27 mW a partition, each macro

@@ -126,6 +126,9 @@ Date       Level       Stage          WNS (ps) TNS (ps)  Hold  Overflow  DRC    
 2026-12-24 ilkn_port   global route   -52.1    -219      -5.7  32        n/r    8,993        `repairs <2026-12-24-receive-calendar-repair.rst>`_ (p18)
 2026-12-24 ilkn_port   detailed route -75.9    -3,835    -4.9  n/r       378    8,993        `repairs <2026-12-24-receive-calendar-repair.rst>`_ (p18, ten rounds, extraction of the route stage)
 2026-12-24 ilkn_switch global route   -11.0    -40       -1.4  251       n/r    66,166       `repairs <2026-12-24-receive-calendar-repair.rst>`_ (t12, p18 route-stage views)
+2026-12-25 ilkn_port   ECO pass 1     -24.7    n/r       n/r   n/r       677    n/r          `ECO and top power <2026-12-25-eco-and-top-power.rst>`_ (p18e1, extraction of its route as read by pass 2)
+2026-12-25 ilkn_port   ECO pass 2     -33.7    n/r       +3.2  n/r       892    n/r          `ECO and top power <2026-12-25-eco-and-top-power.rst>`_ (p18e2, after its repairs, before its route)
+2026-12-25 ilkn_switch final          -14.1    -203      -2.7  n/r       339    66,166       `ECO and top power <2026-12-25-eco-and-top-power.rst>`_ (t12, p18 route-stage views, ECO off)
 ========== =========== ============== ======== ========= ===== ========= ====== ============ ==========================
 
 n/r: not reached at that stage (hold is judged after the clock tree, DRC

@@ -23,11 +23,14 @@ one-hot table read select, and at commit `8e2f019` the receive stage's `rx_ready
 is held and the received calendar's two rows applied at one edge). Bench figures come from
 `signoff run --only bench` on the RTL.
 
-The layout of the RTL of `8e2f019` is not finished: partition p18 has reached its route stage
-(378 router markers, setup -75.9 ps at SS and hold -4.9 ps at FF on its extraction, before any ECO
-pass), and top t12 its global route on p18's route-stage views (setup -11.0 ps at SS, overflow 251).
-Sign-off `power` and `ir` ran on p18's route stage only (run record
-[2026-12-24-receive-calendar-repair](runs/2026-12-24-receive-calendar-repair.rst)). Every other
+The layout of the RTL of `8e2f019` is not finished: partition p18 has passed its route stage
+(378 router markers, setup -75.9 ps at SS and hold -4.9 ps at FF on its extraction) and two of its
+three ECO passes (892 markers after the second), and top t12 is routed to a final database on
+p18's route-stage views (setup -14.1 ps at SS, hold -2.7 ps at FF by the flow's own timer, 339
+markers, its ECO off), which stands for no layout to hand off. Sign-off `power` and `ir` ran on
+p18's route stage and on t12 (run records
+[2026-12-24-receive-calendar-repair](runs/2026-12-24-receive-calendar-repair.rst) and
+[2026-12-25-eco-and-top-power](runs/2026-12-25-eco-and-top-power.rst)). Every other
 layout figure below is of the RTL before `8e2f019`. The partition's figures come from
 p16e3, the flow of this commit at twelve threads with placement blockages under the macros'
 pin-edge corners, a clock stage at global route, ten rounds of detailed routing and three ECO
@@ -57,13 +60,13 @@ the macro's typical-only Liberty derated by 10%, so it is an estimate.
 | Partition setup and hold | met at SS and FF | setup -9.5 ps SS (`u_voq.stream_open` into a slice-3 macro's read address, 3 endpoints), met at TT and FF; hold met at every corner and mode (+5.1 ps FF); 55 slew pins at SS (p16e2: setup -8.6 ps, hold -20.4 ps FF; p16e1: -17.8 ps and -15.7 ps) | `signoff run signoff/ilkn_port.toml` on p16e3 |
 | Partition routing | 0 router markers | 337 router markers after the third ECO pass's ten rounds on the nets that it changed (p16e2: 485, p16e1: 522 after routing the whole partition again; the route stage 684 after ten rounds, 48 min at twelve threads, 19.3 GB peak); sign-off's routing check counts 322, its lvs traces 40 shorts and its deck finds 10 markers in judged rules on the 36 windows that it ran | `make final-port THREADS=12 PORT_ROUTE_ROUNDS=9` and `signoff run` (p16e3) |
 | Partition static IR drop | 0.5% | sign-off `ir` passes: 0.470% (VDD) and 0.492% (VSS) at 103.29 mW; `make power-ir` reads 0.452% and 0.501% at 87.31 mW, each macro at its view's power alone, and misses on VSS (p9: 0.629% and 0.507%) | `signoff run --only power,ir` and `make power-ir`'s partition part on p18's route stage |
-| Power at the workload | (no limit; plan estimate 180 mW) | partition 103.29 mW at TT, 69.80 mW of it in the macros with the locked 2.5 mW added to each macro's view (p18 route stage, sign-off `power`); block 430.25 mW, 87.27 mW a partition, each macro at its view's power alone (6.19 mW a buffer macro, 4.50 mW a table) | `signoff run --only power` (p18 route stage); `make power-ir` (t4 with four partitions of p6) |
+| Power at the workload | (no limit; plan estimate 180 mW) | partition 103.29 mW at TT, 69.80 mW of it in the macros with the locked 2.5 mW added to each macro's view (p18 route stage, sign-off `power`); block 509.15 mW by the top's sign-off `power` on t12 with each partition at that 103.29 mW (`power.macro_mw.ilkn_port` in the top's configuration, since the check otherwise counts a partition at 0 W: `tool:` row) and 95.99 mW in the top's own cells and tables; `make power-ir` gave 430.25 mW, 87.27 mW a partition, each macro at its view's power alone (6.19 mW a buffer macro, 4.50 mW a table) | `signoff run --only power` (p18 route stage, t12); `make power-ir` (t4 with four partitions of p6) |
 | Partition port-register skew | within 44.4 ps of the mean (plan: 35 ps) | 37.6 ps at SS on p16e3, none of 1,357 port registers over (p16e1: 36.2 ps; p12e2: 47.8 ps, failed) | `signoff run` on p16e3, p16e1 and p12e2 |
 | Top global-route overflow | 0 | 259 on t11, nearly all on the two clock trunk branches on M5 over the southern partitions, where the partitions leave no capacity (t10: 251, t8: 250; t6: 751, of which 501 on one tie-low net, now a tie cell for each constant pin; t3: 7,222) | `make route-grt-top` (t11, t10, t8) |
 | Top routing | 0 router markers | t11: 294 after the route stage's eleven rounds (59 min at twelve threads, 11.7 GB peak), 1,112 after its ECO's route of the 60 nets that the repair changed and the 180 that markers named; sign-off's routing check counts 378, 148 of them traced shorts in the band at x 163 to 166 um. t10: 110 after the route stage and 92 after its ECO (sign-off 139); t9: 167 (sign-off 159), ECO off | `make final-top` and `signoff run --only routing` (t11, t10e, t9) |
-| Top sign-off | SIGNOFF PASS | not finished: on t11 slack, electrical and routing open, clocks passes (port-register skew 13.7 ps at SS); drc 28 markers in 5 judged rules on 190 of 946 windows on t10e (t9: 25 in 9; t4: 1,113 in 19), not run on t11; on t4 placement, grid, macros, structure, size, parasitics, corners, clocks, sdc, constrained and exceptions pass, power and ir stopped on the earlier limit of 0.0 mW a macro and have not run on a top since it was restored to 2.5 mW, levels fails on the partition's run; exceptions passed on t11's synthesized top in an early run | `signoff run signoff/ilkn_switch.toml --only ...` on t11, t10e, t9 and t4 |
+| Top sign-off | SIGNOFF PASS | not finished: on t11 slack, electrical and routing open, clocks passes (port-register skew 13.7 ps at SS); drc 28 markers in 5 judged rules on 190 of 946 windows on t10e (t9: 25 in 9; t4: 1,113 in 19), not run on t11; on t4 placement, grid, macros, structure, size, parasitics, corners, clocks, sdc, constrained and exceptions pass, power passes and ir fails (9.04%, `tool:` row) on t12, which is built on p18's route-stage views, levels fails on the partition's run; exceptions passed on t11's synthesized top in an early run | `signoff run signoff/ilkn_switch.toml --only ...` on t11, t10e, t9, t4 and t12 |
 | Top setup and hold | met at SS and FF | t11: setup -8.0 ps SS in func on 13 endpoints (-59 ps in all), 12 in `u_arbiter` and one from `u_fc_table0`'s read data into `ack_rdata`; met at TT (+118.6 ps); hold met at every corner and mode (+3.1 ps FF); 63 slew pins at SS, 58 at FF. t10e (p16's route-stage views): -45.4 ps at the partitions' `tx_ready`, hold met, 278 slew pins; t9: -61.0 ps on the bridge's read-back, now given two cycles, hold -7.0 ps FF | `signoff run signoff/ilkn_switch.toml --only slack,electrical,clocks` on t11, t10e and t9 |
-| Top static IR drop | 1.9% on the top, 2.4% with the partition | 1.80% on the top's metal at the partitions' pins (VSS), 2.94% with the partition's own 1.14%; sign-off's `ir` reads 9.06%, where its analysis draws each partition's whole current at the middle of its pin shapes (`tool:` row) | `make ir-partition-pins` (t3 with p4) |
+| Top static IR drop | 1.9% on the top, 2.4% with the partition | misses on VSS: 1.98% on the top's metal at `u_port2`'s pins, 2.47% with the partition's own 0.49%; VDD 1.84% and 2.31%; the band 1.71% (t3 with p4: 1.80% and 2.94%); sign-off's `ir` reads 9.04% on t12, where its analysis draws each partition's whole current at the middle of its pin shapes (`tool:` row) | `make ir-partition-pins` (t12 on p18's route-stage views, with p18's route-stage sign-off `ir`) |
 | Flat timing of the assembled block | met at SS and FF | setup -9.5 ps SS in func (TNS -144.9 ps), the partitions' own `u_voq.stream_open` path, then the top's arbiter at -8.0 ps; hold met in both modes at SS and FF (+3.1 ps FF); scan_shift met; the scan-input paths are excepted in func, proven by `scan-inputs` (t8 with p16e3: setup -46.6 ps, hold -1.4 ps) | `make flat-timing` (t11 with p16e3) |
 | Flat clock insertion and skew; port registers | 600 ps and 100 ps; 35 ps | insertion 625.7 ps SS (t8: 641.5; t4 with p4: 594.2); skew 129.0 ps over the registers (175.5 ps with the macros, which are clocked early by design); port registers 38.6 ps SS (t8: 46.9); `clk_fabric` 7.7 ps over the registers, 259.9 ps with the tables' write clocks | `make flat-clocks` (t11 with p16e3, SS; FF not run after the SS miss) |
 | SLVT share of cells | at most 35% | 0.34% of the assembled block | `make own-checks` (t3 with p4) |
@@ -116,17 +119,20 @@ Open, each with its figure in the table above or in `signoff/pending`:
 - No whole `signoff run` of the top has finished on this machine; its checks run in groups with
   `--only` and their own `--out`. Its lvs stays a `tool:` row, last seen running out of memory on
   t3's layout with 6,942 traced shorts, and was not tried again on a layout that is still not clean.
-- On t3 the top's sign-off `ir` check drew each partition's whole current at one node (`tool:`
-  row); `make ir-partition-pins` stood in on t3 and p4 and missed 2.4% by 0.54 points, mostly
-  through the partition's own drop. It reads the sign-off `ir` runs of both levels on the same
-  layouts, and has not run since, because no top of the present RTL is routed.
-- Sign-off's `power` and `ir` run again with the locked 2.5 mW a macro and pass on p18's route stage
-  (103.29 mW; 0.470% on VDD and 0.492% on VSS against 0.5%). They have not run on a final partition
-  database or on a top since. `make power-ir`'s partition part, which counts each macro at its
-  view's power alone, misses 0.5% on VSS by 0.001 points on the same database (0.501%).
-- The layout of the present RTL has reached only p18's route stage and t12's global route. The
-  figures of p16e3 and t11 are of the RTL before `8e2f019`; the partition's and the top's RTL both
-  changed, so neither earlier layout stands for the present design.
+- The top's sign-off `ir` check draws each partition's whole current at one node (`tool:` row),
+  still in signoff 1.6d (9.04% on t12); `make ir-partition-pins` stands in and misses 2.4% on VSS
+  at `u_port2` on t12 by 0.07 points (2.47%), on a top built on p18's route-stage views and p18's
+  route stage. The top's sign-off `power` check counts a hardened partition at 0 W unless
+  `power.macro_mw` names it (`tool:` row), so the top's configuration gives the partition's own
+  sign-off power, a figure that must follow the partition's latest run by hand.
+- Sign-off's `power` and `ir` pass on p18's route stage (103.29 mW; 0.470% on VDD and 0.492% on
+  VSS against 0.5%). They have not run on a final partition database. `make power-ir`'s partition
+  part, which counts each macro at its view's power alone, misses 0.5% on VSS by 0.001 points on
+  the same database (0.501%).
+- The layout of the present RTL has reached p18's second ECO pass and t12, a top on p18's
+  route-stage views. The figures of p16e3 and t11 are of the RTL before `8e2f019`; the
+  partition's and the top's RTL both changed, so neither earlier layout stands for the present
+  design.
 - Flat insertion (625.7 ps on t11 with p16e3; 594.2 ps on t4 with p4), flat register skew (129.0 ps)
   and port-register skew (38.6 ps) miss at the assembled block; the trunk gained a branch to the
   band's one tap, and its buffers were not spread along it.
@@ -154,6 +160,11 @@ the first two of which route the whole partition again, took 57, 55 and 35 minut
 top's flow took about an hour on t8 and 86 minutes on t11 (route stage 60 minutes, ECO 35). The top's `signoff run` is started with one job
 (`SIGNOFF_TOP_JOBS=1`), since with routing, drc and lvs side by side it outgrew the machine's 47 GB;
 its checks can also run in groups with `--only` and their own `--out`.
+
+No script or patch of an earlier ECO or metal change lies outside the flow: each level's ECO on
+the routed database is a make stage (`flow/ilkn_port/eco.tcl`, `flow/ilkn_switch/eco.tcl`) that
+runs on the present layout, and no metal-only change has been made at either level, so there is
+no older script to keep beside them.
 
 `make handoff` writes, for each level under `build/handoff/LEVEL/`, the GDS, the abstract LEF, Liberty
 at SS, TT and FF (each corner written in a session of its own, from constraints without the clock
