@@ -23,19 +23,31 @@ ECO 1, repairs            setup 0.0 ps at SS after two repairs     -64.8 to -17.
                           again), hold +1.0 ps FF, 219 cells
 ECO 1, route of the whole 677 markers after ten rounds, 120 min    522
 partition                 for the pass
-ECO 2, repairs            extraction of ECO 1's route: -24.7 ps    -8.6 ps
-                          at SS; six repairs end at -33.7 ps on
-                          the extraction read again, hold +3.2 ps
-                          FF, 163 cells
+ECO 2, repairs            first repair -15.6 ps at SS on its       -8.6 ps
+                          estimate, -24.7 ps on the extraction
+                          read again; six repairs end at -33.7 ps,
+                          hold +3.2 ps FF, 163 cells
 ECO 2, route of the whole 892 markers after ten rounds, 134 min    485
 partition                 for the pass
-ECO 3                     running when this record was written     -9.5 ps, 337 markers
+ECO 3, repairs            six repairs end at -44.4 ps at SS on     -9.5 ps
+                          the extraction read again, hold +4.5 ps
+                          FF, 16 cells
+ECO 3, route of 334       stopped three times on DRT-1231 (a pin   337 markers
+changed and 453 marker    without an access point); still routing
+nets                      its fourth attempt when this record was
+                          written
 ========================= ======================================== ==========================
 
-The second pass's repairs did not converge: each read the extraction again
-and found setup worse than the estimate that the repair had judged, from
--24.7 to -33.7 ps, and the last four changed nothing. Its route was of the
-whole partition again, as in p16.
+The second and third passes' repairs did not converge: each read the
+extraction again and found setup worse than the estimate that the repair had
+judged (-24.7 to -33.7 ps in the second, -44.4 ps in the third), and the later
+repairs changed nothing. The second pass's hold repair, which runs first,
+found -40.3 ps on scan inputs after the first pass's route of the whole
+partition and added 125 buffers. Every setup repair of the second and third
+passes names ``u_tx.fifo_count[4]`` (the transmit buffer's word count) as its
+worst endpoint; the paths into it and the cause of the loss were not read. The third pass's route stopped three times on a scan enable pin without
+an access point, and the flow's retry took that net's wires off and routed
+again each time, as its route script provides.
 
 Top t12 on p18's route-stage views
 ----------------------------------

@@ -25,7 +25,8 @@ is held and the received calendar's two rows applied at one edge). Bench figures
 
 The layout of the RTL of `8e2f019` is not finished: partition p18 has passed its route stage
 (378 router markers, setup -75.9 ps at SS and hold -4.9 ps at FF on its extraction) and two of its
-three ECO passes (892 markers after the second), and top t12 is routed to a final database on
+three ECO passes (892 markers after the second; the third pass's repairs left setup at -44.4 ps at
+SS by the flow's timer, and its route did not finish), and top t12 is routed to a final database on
 p18's route-stage views (setup -14.1 ps at SS, hold -2.7 ps at FF by the flow's own timer, 339
 markers, its ECO off), which stands for no layout to hand off. Sign-off `power` and `ir` ran on
 p18's route stage and on t12 (run records
