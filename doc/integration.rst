@@ -659,10 +659,10 @@ their derated typical Liberty.
      - t12 sign-off ``power`` (on p18's route-stage views)
    * - Power under the bench's workload run, block
      -
-     - 430.25 mW (about 0.61 A at 0.7 V), 87.27 mW a partition, each macro
+     - 430.98 mW (about 0.62 A at 0.7 V), 87.31 mW a partition, each macro
        at its typical view's power alone (6.19 mW a buffer macro, 4.50 mW a
        table)
-     - ``make power-ir``, t4 with four partitions of p6
+     - ``make power-ir``, t12 with four partitions of p18's route stage
    * - Scan chain lengths
      -
      - 2,082 or 2,083 flops in each of chains 0 to 15, 1,944, 1,944 and

@@ -464,8 +464,8 @@ does. On the route-stage database of partition p18 the ``power`` check reads
 0.470% on VDD and 0.492% on VSS against the partition's 0.5%. The project's
 ``make power-ir`` counts each macro at its view's power alone. On the same
 database it reads 87.31 mW and a drop of 0.452% on VDD and 0.501% on VSS. On
-p6 and t4 it gave 81.17 mW for the top's own cells and tables and 430.25 mW
-for the block, about 4.8 W/mm2. The top's ``power`` check counts a hardened
+t12 with p18's route stage it gives 81.74 mW for the top's own cells and
+tables and 430.98 mW for the block, about 4.9 W/mm2. The top's ``power`` check counts a hardened
 partition only at what its Liberty and ``power.macro_mw`` state, and the
 partition's timing model has no power, so the top's configuration gives each
 partition the power of the partition's own sign-off run. On top t12, built on

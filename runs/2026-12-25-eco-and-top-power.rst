@@ -146,6 +146,14 @@ did not run, since make stops at the first failure. These figures are of a
 top on route-stage views and of the partition's route stage, and stand until
 both are built again on the final database.
 
+``make -k power-ir`` with t12 and p18's route stage (each macro at its view's
+power alone) read the partition at 87.31 mW with 0.452% on VDD and 0.501% on
+VSS, the same miss on VSS as before, and the top's own cells and tables at
+81.74 mW (36.03 mW in the tables), 430.98 mW for the assembled block with four
+partitions (296.71 mW with 2.5 mW a macro in place of the views' power). Its
+top part passed, and its negative case (a partition without its M5 straps)
+failed as it must.
+
 Not run
 -------
 

@@ -61,7 +61,7 @@ the macro's typical-only Liberty derated by 10%, so it is an estimate.
 | Partition setup and hold | met at SS and FF | setup -9.5 ps SS (`u_voq.stream_open` into a slice-3 macro's read address, 3 endpoints), met at TT and FF; hold met at every corner and mode (+5.1 ps FF); 55 slew pins at SS (p16e2: setup -8.6 ps, hold -20.4 ps FF; p16e1: -17.8 ps and -15.7 ps) | `signoff run signoff/ilkn_port.toml` on p16e3 |
 | Partition routing | 0 router markers | 337 router markers after the third ECO pass's ten rounds on the nets that it changed (p16e2: 485, p16e1: 522 after routing the whole partition again; the route stage 684 after ten rounds, 48 min at twelve threads, 19.3 GB peak); sign-off's routing check counts 322, its lvs traces 40 shorts and its deck finds 10 markers in judged rules on the 36 windows that it ran | `make final-port THREADS=12 PORT_ROUTE_ROUNDS=9` and `signoff run` (p16e3) |
 | Partition static IR drop | 0.5% | sign-off `ir` passes: 0.470% (VDD) and 0.492% (VSS) at 103.29 mW; `make power-ir` reads 0.452% and 0.501% at 87.31 mW, each macro at its view's power alone, and misses on VSS (p9: 0.629% and 0.507%) | `signoff run --only power,ir` and `make power-ir`'s partition part on p18's route stage |
-| Power at the workload | (no limit; plan estimate 180 mW) | partition 103.29 mW at TT, 69.80 mW of it in the macros with the locked 2.5 mW added to each macro's view (p18 route stage, sign-off `power`); block 509.15 mW by the top's sign-off `power` on t12 with each partition at that 103.29 mW (`power.macro_mw.ilkn_port` in the top's configuration, since the check otherwise counts a partition at 0 W: `tool:` row) and 95.99 mW in the top's own cells and tables; `make power-ir` gave 430.25 mW, 87.27 mW a partition, each macro at its view's power alone (6.19 mW a buffer macro, 4.50 mW a table) | `signoff run --only power` (p18 route stage, t12); `make power-ir` (t4 with four partitions of p6) |
+| Power at the workload | (no limit; plan estimate 180 mW) | partition 103.29 mW at TT, 69.80 mW of it in the macros with the locked 2.5 mW added to each macro's view (p18 route stage, sign-off `power`); block 509.15 mW by the top's sign-off `power` on t12 with each partition at that 103.29 mW (`power.macro_mw.ilkn_port` in the top's configuration, since the check otherwise counts a partition at 0 W: `tool:` row) and 95.99 mW in the top's own cells and tables; `make power-ir` gives 430.98 mW, 87.31 mW a partition and 81.74 mW in the top's own cells and tables, each macro at its view's power alone (6.19 mW a buffer macro, 4.50 mW a table) | `signoff run --only power` (p18 route stage, t12); `make power-ir` (t12 with p18's route stage) |
 | Partition port-register skew | within 44.4 ps of the mean (plan: 35 ps) | 37.6 ps at SS on p16e3, none of 1,357 port registers over (p16e1: 36.2 ps; p12e2: 47.8 ps, failed) | `signoff run` on p16e3, p16e1 and p12e2 |
 | Top global-route overflow | 0 | 259 on t11, nearly all on the two clock trunk branches on M5 over the southern partitions, where the partitions leave no capacity (t10: 251, t8: 250; t6: 751, of which 501 on one tie-low net, now a tie cell for each constant pin; t3: 7,222) | `make route-grt-top` (t11, t10, t8) |
 | Top routing | 0 router markers | t11: 294 after the route stage's eleven rounds (59 min at twelve threads, 11.7 GB peak), 1,112 after its ECO's route of the 60 nets that the repair changed and the 180 that markers named; sign-off's routing check counts 378, 148 of them traced shorts in the band at x 163 to 166 um. t10: 110 after the route stage and 92 after its ECO (sign-off 139); t9: 167 (sign-off 159), ECO off | `make final-top` and `signoff run --only routing` (t11, t10e, t9) |
