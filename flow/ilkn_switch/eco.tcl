@@ -6,7 +6,6 @@ source flow/lib/droute.tcl
 
 read_db $build/5_2_route.odb
 read_top_corners
-read_mode_sdc_after_tree $level func
 set_kit_rc
 set_kit_dont_use
 allow_slvt 1
@@ -33,10 +32,15 @@ proc report_slack {label} {
     }
 }
 
-# Read the routed stage's extraction, because extracting here would drop the router's patches
+# Read the routed stage's extraction, because extracting here would drop the router's patches. The
+# constraints come after it, because at_mean_arrival picks the port budgets' reference register on the
+# clock arrivals that the session holds when the SDC is read: read before the extraction, the reference
+# is the register at the mean without wires, and it sits 24.5 ps after the extracted mean at SS on the
+# partition's p18 (see route.tcl).
 foreach corner $corners {
     read_spef -corner $corner $build/5_2_route.spef
 }
+read_mode_sdc_after_tree $level func
 report_slack before
 
 # TOP_ECO=off passes the routed database on unrepaired and says so. On t7 the stage's route of the

@@ -5,7 +5,6 @@ source flow/ilkn_switch/backend.tcl
 
 read_db $build/5_3_eco.odb
 read_top_corners
-read_mode_sdc_after_tree $level func
 set_kit_rc
 
 # Fill the rows with decaps and fillers of both Vt flavors, and connect every new supply pin
@@ -24,8 +23,9 @@ write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v
 
-# Report both corners on the extracted wires
+# Report both corners on the extracted wires, with the constraints read after the extraction (route.tcl)
 extract_routed $build/6_final.spef
+read_mode_sdc_after_tree $level func
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} \
     > $build/6_final_paths.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} \
