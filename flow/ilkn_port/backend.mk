@@ -66,11 +66,15 @@ $(PORT)/5_2_route.odb: $(PORT)/5_2_route.hash $(PORT)/5_1_grt.odb
 # the repair, -60.4 ps at sign-off); with the extraction read again after each repair (eco.tcl),
 # one pass took p16 from -64.8 to -17.4 ps at SS and the second to -8.6 ps, while hold at FF went
 # to -15.7 and -20.4 ps with each route of the whole partition. The third pass (below) routes only
-# what it changed and met hold: p16e3, setup -9.5 ps at SS, 337 router markers.
+# what it changed and met hold: p16e3, setup -9.5 ps at SS, 337 router markers. On p18 it changed 16
+# cells and left setup where it was, and its route stopped three times on scan-enable pins without an
+# access point (DRT-1231); the retry took those nets' wires off, and the route ended at 4,643 markers
+# against the second pass's 892. The final database therefore comes from the second pass, and
+# PORT_ECO_PASSES=3 runs the third.
 PORT_ECO ?= on
 PORT_ECO_ROUTE ?= all
 PORT_ECO_ROUNDS ?= 9
-PORT_ECO_PASSES ?= 3
+PORT_ECO_PASSES ?= 2
 # A third pass repairs the second's database once more and routes only the nets that it changed and
 # those that router markers name (PORT_ECO3_ROUTE), so that the other wires, on which its hold repair
 # was timed, stay. Each pass that routed the whole partition again moved hold: p16e2 read hold +5.1 ps
