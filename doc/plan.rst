@@ -502,6 +502,18 @@ it covers the top's 400 ps budget, the top's port buffer and the 4 um of wire
 across the margin. ``tx_ready`` is the tightest, because it reaches the
 enables of the 271-bit transmit output register without a flip-flop between.
 
+The budgets count from the register that ``at_mean_arrival`` finds nearest
+the clock's mean arrival when the constraints are read, so a stage must read
+them after the parasitics that it times with, as sign-off does. The top's
+route, ECO and final stages do, and so does the partition's final stage. The
+partition's ECO stage reads them before the extraction: on p18's second ECO
+pass the register that it took sits 24.5 ps after the extracted mean at SS
+(20.2 ps at FF), so the stage repairs every input against a budget 24.5 ps
+tighter and every output against one 24.5 ps looser than sign-off's.
+Changing the order there runs the partition's ECO passes again, and is open. The transmit stage's registers behind ``tx_ready`` are also clocked
+early: ``u_tx.fifo_count[4]`` at 258.0 ps at SS on that pass, against an
+extracted mean of 309.7 ps.
+
 Port-register skew
 ~~~~~~~~~~~~~~~~~~
 

@@ -129,6 +129,9 @@ Date       Level       Stage          WNS (ps) TNS (ps)  Hold  Overflow  DRC    
 2026-12-25 ilkn_port   ECO pass 1     -24.7    n/r       n/r   n/r       677    n/r          `ECO and top power <2026-12-25-eco-and-top-power.rst>`_ (p18e1, extraction of its route as read by pass 2)
 2026-12-25 ilkn_port   ECO pass 2     -33.7    n/r       +3.2  n/r       892    n/r          `ECO and top power <2026-12-25-eco-and-top-power.rst>`_ (p18e2, after its repairs, before its route)
 2026-12-25 ilkn_switch final          -14.1    -203      -2.7  n/r       339    66,166       `ECO and top power <2026-12-25-eco-and-top-power.rst>`_ (t12, p18 route-stage views, ECO off)
+2026-12-25 ilkn_port   ECO pass 3     -44.4    n/r       +4.5  n/r       4,643  n/r          `final p18e2 <2026-12-25-final-partition-and-top-t13.rst>`_ (p18e3, after its repairs; route of its changed and marker nets, not taken)
+2026-12-25 ilkn_port   final          -33.1    -649      -3.2  n/r       892    9,029        `final p18e2 <2026-12-25-final-partition-and-top-t13.rst>`_ (p18e2, final stage's extraction)
+2026-12-25 ilkn_port   sign-off       -33.1    -647      -3.2  n/r       884    6,693        `final p18e2 <2026-12-25-final-partition-and-top-t13.rst>`_ (p18e2, whole run: FAIL on port-register skew)
 ========== =========== ============== ======== ========= ===== ========= ====== ============ ==========================
 
 n/r: not reached at that stage (hold is judged after the clock tree, DRC

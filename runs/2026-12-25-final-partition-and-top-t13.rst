@@ -1,0 +1,136 @@
+Partition p18e2's final database and sign-off, and top t13 on its views
+=======================================================================
+
+This record covers the third ECO pass of partition p18 (the RTL of commit
+``8e2f019``), the final database, views and GDS of p18e2 (the second pass's
+database, now the flow's default), its whole sign-off run, ``make power-ir``
+on it, and top t13 built on p18e2's views with its sign-off checks and the
+own checks. All layout runs used twelve threads. The partition's build
+folder of the earlier pass was kept; its stages up to the second ECO pass
+were not run again, since their inputs' hashes were unchanged.
+
+Partition p18, third ECO pass
+-----------------------------
+
+``make views-port gds-port`` ran the third pass again from its start on the
+second pass's database (892 router markers). Its repairs read the same
+figures as in the earlier attempt: six setup repairs each read -37.7 ps at SS
+on the estimate and -44.4 ps on the extraction read again, 16 cells, hold
++4.5 ps at FF. Its route of the 334 changed nets and the 453 nets that
+markers named stopped three times on DRT-1231 (scan-enable pins of
+``u_voq.desc_channel[1][23]``, ``u_tx.fifo_word[6][43]`` and
+``u_tx.fifo_word[10][223]`` without an access point). Each time the flow's
+retry took that net's wires off; those nets are the buffered scan-enable
+nets. The fourth attempt began its first round at 18,201 markers and ended
+its tenth at 4,643, against the second pass's 892. The pass took 98 minutes.
+
+The third pass's database was not taken. ``PORT_ECO_PASSES`` now defaults to
+2, so the final stage starts from the second pass's database (p18e2), and
+``PORT_ECO_PASSES=3`` runs the third pass.
+
+Why the passes chased ``u_tx.fifo_count[4]``
+--------------------------------------------
+
+The second pass's database was timed again in a session of its own, with the
+pass's extraction (``report_checks`` to ``u_tx.fifo_count[4]`` at SS). The
+path runs from the input ``tx_ready`` through the output register's load
+enable and the word count's adder, eleven cells and 345 ps after the port's
+444 ps budget. Two things set its slack:
+
+- The input budget counts from the register that ``at_mean_arrival`` picks
+  nearest the mean clock arrival when the constraints are read. The ECO
+  stage reads them before it reads its extraction, so it picked the register
+  at the mean of a tree without wires (158.2 ps against a mean of 158.2 ps).
+  On the extraction that register sits at 334.2 ps against a mean of
+  309.7 ps at SS (214.8 ps against 194.6 ps at FF). The ECO therefore timed
+  every input 24.5 ps tighter than sign-off, which picks its register on the
+  extraction. Sign-off reads this path at -26.5 ps on p18e2, where the ECO
+  read -52.3 ps.
+- The transmit stage's count and output registers are clocked early: the
+  capture edge of ``u_tx.fifo_count[4]`` arrives at 258.0 ps at SS, 51.7 ps
+  before the mean.
+
+The top's route, ECO and final stages now read the constraints after the
+extraction (commit ``b74663c``); on t12's route stage the new order read the
+same worst setup and hold. The partition's final stage already did. The
+partition's ECO stage was not changed, since that runs its three passes
+again.
+
+Partition p18e2, final database
+-------------------------------
+
+``make views-port gds-port`` with ``PORT_ECO_PASSES=2``: the final stage
+(191 s), the four views (one session a corner, from ``abstract.sdc``) and the
+GDS (93.0 MB). The views give the mean clock arrival as 291.7 ps at SS,
+224.7 ps at TT and 186.9 ps at FF.
+
+=========================== ===================================================
+Figure                      p18e2, final stage
+=========================== ===================================================
+setup at SS / TT / FF       -33.1 ps (TNS -649.1) / +83.7 ps / +137.5 ps
+hold at SS / TT / FF        +9.8 ps / +3.7 ps / -3.2 ps (TNS -5.7)
+router markers              892 (the second ECO pass's count)
+instances                   189,137 with fill; cell area 9,029 um2; 65.4%
+port registers' arrival     mean 309.7 ps at SS, -46.0 to +46.2 ps
+macros' arrival             104.1 to 46.7 ps before that mean at SS
+=========================== ===================================================
+
+Of the second pass's 892 markers, 723 lie at x 60 to 140 um and y 0 to
+48 um, above the inner-edge ``xbar_in_data`` pins and under slice 1's and
+slice 2's pin edges, 307 of them at x 60 to 80 um and y 32 to 48 um (bins of
+20 by 16 um of ``5_4_eco_drc.rpt``). By layer: M2 270, M3 229, M4 169, M5
+78, M6 70, vias 123.
+
+.. image:: pictures/ilkn_port_route_p18e2.png
+   :width: 100%
+
+Partition sign-off on p18e2
+---------------------------
+
+``signoff run signoff/ilkn_port.toml -j 3``, the whole run, at a lower
+scheduling priority beside the top's flow (65 minutes):
+
+::
+
+   SIGNOFF FAIL ilkn_port (not signed off): 22 passed; failed: clocks;
+   open: routing, drc, lvs, slack, electrical, record
+
+================ ======================================================================
+Check            p18e2
+================ ======================================================================
+slack            setup -33.1 ps at SS in func, ``u_read_engine.grant_queue_in[0]`` into
+                 ``u_bank1_slice3``'s ``raddr_in[0]``, 53 of 17,882 endpoints, -647.3 ps
+                 in all; the ``tx_ready`` paths from -26.5 ps; met at TT (+79.8 ps) and
+                 FF; hold -3.2 ps at FF in both modes (2 endpoints), met at SS and TT
+clocks           fails: port-register skew 46.2 ps at SS against 44.4 ps
+                 (``u_tx.out_word[26]`` at 355.9 ps, mean 309.7 ps, 32 of 1,357 over);
+                 40.4 ps at TT, 37.3 ps at FF
+electrical       88 pins over the slew limit at SS, 51 at TT, 77 at FF; worst 495.3 ps
+                 at the scan-enable input of ``u_bist.compare_expected[0][18]``
+routing          884 markers; no open net
+drc              18 markers in 7 judged rules on 36 of 168 windows
+lvs              94 traced shorts
+power            103.45 mW at TT under the workload, 69.80 mW of it in the macros
+ir               0.470% on VDD at ``u_bank0_slice2``'s macro, 0.496% on VSS at
+                 ``clkbuf_3_3_0_clk_core``, against 0.5%: passes
+bench, coverage, pass
+mutants, equiv,
+gatesim, rtl,
+grid, macros,
+corners,
+parasitics, sdc,
+constrained,
+exceptions
+================ ======================================================================
+
+The worst setup path has a 162.5 ps stage: an ``AO21x1`` driving a long wire
+to a ``BUFx5`` in front of the macro's read address. The ECO's repairs did
+not reach it, since their worst endpoint was the ``tx_ready`` path that they
+timed 24.5 ps too tight.
+
+The port-register skew passed on p16e3 (37.6 ps). Each ECO pass moves the
+leaf of a port register more than 36 ps after the port registers' mean to an
+earlier net of the tree, on its own extraction, and then routes the whole
+partition again. The first pass found the latest at +52.5 ps and moved 38
+leaves; the second found +66.0 ps after the first pass's route and moved 14;
+after the second pass's route, sign-off reads +46.2 ps.
