@@ -134,3 +134,50 @@ earlier net of the tree, on its own extraction, and then routes the whole
 partition again. The first pass found the latest at +52.5 ps and moved 38
 leaves; the second found +66.0 ps after the first pass's route and moved 14;
 after the second pass's route, sign-off reads +46.2 ps.
+
+``make power-ir``'s partition part on p18e2 (each macro at its typical
+view's power alone, the bench's workload run, TT):
+
+::
+
+   power-ir: total 87.51 mW (internal 70.12, switching 16.30, leakage 1.099, clock network 8.72)
+   power-ir: macros 49.56 mW (6.19 mW a macro, 56.6% of the total), the rest 37.96 mW
+   power-ir: VDD 0.453% at 1x and 0.566% at 1.25x, limit 0.50% at 1x (0.625% at 1.25x), ok
+   power-ir: VSS 0.505% at 1x and 0.632% at 1.25x, limit 0.50% at 1x (0.625% at 1.25x), MISS
+
+It misses on VSS at ``clkbuf_3_3_0_clk_core`` (57.24, 48.06 um), as on p18's
+route stage (0.501%). Sign-off's ``ir``, with 2.5 mW added to each macro's
+view, passes at the same node (0.496%).
+
+Top t13 on p18e2's views
+------------------------
+
+``make final-top THREADS=12`` on p18e2's views, with the route, ECO and
+final stages reading the constraints after the extraction (commit
+``b74663c``). Its stages before routing ran beside the partition's sign-off
+run, which had a lower scheduling priority. After the route stage the flow
+was stopped and finished with ``TOP_ECO=off`` (the ECO stage passes the
+routed database on unrepaired), since the ECO's route of t11 had taken its
+markers from 294 to 1,112 and the time left did not allow both it and the
+sign-off runs.
+
+=========================== =========================== ==================
+Stage                       t13 (p18e2 views)           t12 (p18 route-stage
+                                                        views, ECO off)
+=========================== =========================== ==================
+placement                   521 s                       727 s
+clock tree, setup SS        +5.0 ps, hold FF -1.9 ps    n/r
+global route overflow       259, setup -1.2 ps SS,      251, -11.0 ps
+                            hold +1.7 ps FF
+route stage                 108 min, 523 markers after  136 min, 339
+                            eleven rounds
+final setup at SS           -12.2 ps, TNS -96.1         -14.1 ps, TNS -203.1
+final hold at FF            -0.2 ps                     -2.7 ps
+instances (with fill)       186,171                     186,335
+=========================== =========================== ==================
+
+The route stage's rounds read 37,675, 12,909, 12,433, 3,435, 2,230, 1,612,
+1,239, 1,054, 905, 772 and 523 markers (t12: 339 after its eleventh).
+
+.. image:: pictures/ilkn_switch_route_t13.png
+   :width: 100%
