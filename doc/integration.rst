@@ -565,11 +565,10 @@ What your chip must provide
 Current figures
 ---------------
 
-Each figure names its run. The power and the partition's drop come from the
-route-stage database of partition p18, the first layout of the present RTL
-(run record ``runs/2026-12-24-receive-calendar-repair.rst``), and the top's
-power and drop from top t12, built on p18's route-stage views (run record
-``runs/2026-12-25-eco-and-top-power.rst``). The other
+Each figure names its run. The partition's power, drop, slack and views come
+from p18e2, the final database of the present RTL, and the top's power,
+drop and slack from top t13, built on p18e2's views (run record
+``runs/2026-12-25-final-partition-and-top-t13.rst``). The other
 figures come from partition p4 and top t3 (run record *Partition p4 and top
 t3*, ``runs/2026-12-21-partition-p4-top-t3.rst``). The top t3 was built on
 p4's views. Its sign-off checks were run in groups, and
@@ -598,8 +597,8 @@ their derated typical Liberty.
    * - Partition views, mean register arrival from the partition's pin, SS,
        TT, FF
      -
-     - 261.6, 199.7, 165.1 ps
-     - p4, ``make views-port``
+     - 291.7, 224.7, 186.9 ps
+     - p18e2, ``make views-port``
    * - Partition views, minimum and maximum clock tree path, SS
      -
      - 146.5 and 334.5 ps (the macros' early clocks set the minimum)
@@ -618,13 +617,12 @@ their derated typical Liberty.
      - t3 with p4, ``make own-checks``
    * - Setup slack at SS, hold slack at FF, top
      - 0
-     - -51.7 ps (band table BIST), -13.4 ps (``pN_tx_ready`` into the
-       partitions)
-     - t3 sign-off, slack
+     - -12.2 ps (``u_arbiter``), -0.2 ps (an arbiter scan input)
+     - t13 sign-off, slack
    * - Setup slack at SS, hold slack at FF, partition
      - 0
-     - -86.7 ps, -9.2 ps
-     - p4 sign-off
+     - -33.1 ps (read engine into a macro's read address), -3.2 ps
+     - p18e2 sign-off
    * - Setup slack at SS on the top's output ports
      - 0
      - +43.6 ps (``pN_tx_data``)
@@ -636,33 +634,33 @@ their derated typical Liberty.
      - t3 with p4, ``make own-checks``
    * - Static IR drop, partition, VDD and VSS
      - 0.5%
-     - 0.470%, 0.492% at 103.29 mW, with 2.5 mW added to each macro's view
-     - p18 route stage, sign-off ``ir``
+     - 0.470%, 0.496% at 103.45 mW, with 2.5 mW added to each macro's view
+     - p18e2 sign-off ``ir``
    * - Static IR drop, top, VDD and VSS
      - 1.9%
-     - 9.04%, 8.69%, with each partition's whole current drawn at one node
-     - t12 sign-off ``ir`` (on p18's route-stage views)
+     - 9.05%, 8.70%, with each partition's whole current drawn at one node
+     - t13 sign-off ``ir`` (on p18e2's views)
    * - Static IR drop at the partitions' pins, top's metal and with the
        partition's own drop, VDD and VSS
      - 1.9%, 2.4%
-     - 1.84% and 2.31%, 1.98% and 2.47% (``u_port2``)
-     - t12 with p18's route stage, ``make ir-partition-pins``
+     - 1.84% and 2.31%, 1.98% and 2.48% (``u_port2``)
+     - t13 with p18e2, ``make ir-partition-pins``
    * - Power under the bench's workload run, partition
      -
-     - 103.29 mW at TT, 69.80 mW of it in the eight macros (8.72 mW a
+     - 103.45 mW at TT, 69.80 mW of it in the eight macros (8.72 mW a
        macro, its typical view's power with 2.5 mW added)
-     - p18 route stage, sign-off ``power``
+     - p18e2 sign-off ``power``
    * - Power under the bench's workload run, block, sign-off
      -
-     - 509.15 mW at TT: 95.99 mW in the top's own cells and tables, 103.29 mW
+     - 509.94 mW at TT: 96.14 mW in the top's own cells and tables, 103.45 mW
        in each partition as its own run gives it
-     - t12 sign-off ``power`` (on p18's route-stage views)
+     - t13 sign-off ``power`` (on p18e2's views)
    * - Power under the bench's workload run, block
      -
-     - 430.98 mW (about 0.62 A at 0.7 V), 87.31 mW a partition, each macro
+     - 431.97 mW (about 0.62 A at 0.7 V), 87.51 mW a partition, each macro
        at its typical view's power alone (6.19 mW a buffer macro, 4.50 mW a
        table)
-     - ``make power-ir``, t12 with four partitions of p18's route stage
+     - ``make power-ir``, t13 with four partitions of p18e2
    * - Scan chain lengths
      -
      - 2,082 or 2,083 flops in each of chains 0 to 15, 1,944, 1,944 and

@@ -159,7 +159,10 @@ run, which had a lower scheduling priority. After the route stage the flow
 was stopped and finished with ``TOP_ECO=off`` (the ECO stage passes the
 routed database on unrepaired), since the ECO's route of t11 had taken its
 markers from 294 to 1,112 and the time left did not allow both it and the
-sign-off runs.
+sign-off runs. ``TOP_ECO=off`` is now the Makefile's default, so that
+``make`` rebuilds t13 as it was made: a later ``make handoff`` with the
+earlier default began the top's ECO stage again and was stopped before it
+wrote anything but its log.
 
 =========================== =========================== ==================
 Stage                       t13 (p18e2 views)           t12 (p18 route-stage
@@ -181,3 +184,96 @@ The route stage's rounds read 37,675, 12,909, 12,433, 3,435, 2,230, 1,612,
 
 .. image:: pictures/ilkn_switch_route_t13.png
    :width: 100%
+
+Top sign-off on t13
+-------------------
+
+``power.macro_mw.ilkn_port`` in the top's configuration took p18e2's
+103.45 mW, and p18e2's whole run lay under ``build/signoff/ilkn_port``.
+``signoff run signoff/ilkn_switch.toml --only
+slack,electrical,clocks,routing,parasitics,corners,power,ir -j 3``:
+
+================ ======================================================================
+Check            t13
+================ ======================================================================
+slack            setup -12.2 ps at SS in func, ``u_arbiter.grant_history_valid[2][2]``
+                 into ``u_arbiter.passed[0][5]``, 23 of 16,370 endpoints, -93.8 ps in
+                 all; met at TT and FF; hold -0.2 ps at FF in both modes (one arbiter
+                 scan input)
+electrical       22 pins over the slew limit at SS (worst 399.5 ps at
+                 ``place12590/A``), 1 at TT, 1 at FF
+routing          524 markers, 452 of them in the band at x 160 to 200 um, y 80 to
+                 120 um
+parasitics,      pass
+corners
+power            passes: 509.94 mW at TT (96.14 mW in the
+                 top's own cells and tables, 103.45 mW a partition)
+ir               fails: 9.05% on VDD at ``u_port0``'s pin centre, 8.70% on VSS at
+                 ``u_port2``'s (``tool:`` row)
+clocks           passes: port-register skew 14.5 ps at SS on ``clk_core``,
+                 4.5 ps on ``clk_fabric``
+================ ======================================================================
+
+``make power-ir``'s top part (each macro at its view's power alone) passed:
+the top's own cells and tables 81.93 mW (36.03 mW in the tables), the
+assembled block 431.97 mW (297.71 mW with 2.5 mW a macro in place of the
+views' power). Its negative case (a partition without its M5 straps) failed
+as it must, and its partition part missed as above.
+
+Own checks on t13 with p18e2
+----------------------------
+
+Each ran on the two sign-off runs above (``make -k``, so that every negative
+case ran after a miss).
+
+``make ir-partition-pins`` (each partition at 103.45 mW over 962 points of
+its M6 pins):
+
+::
+
+   VDD u_port2 vias 1.31%, pins 1.84% at (40.6320, 13.9530 um), limit 1.9%, with the partition 2.31%, limit 2.4%, ok
+   VDD band 1.62%, 11.3 mV at west_table_write (33.0480, 124.4700 um), limit 1.9%, ok
+   VSS u_port2 vias 1.50%, pins 1.98% at (16.2120, 8.9370 um), limit 1.9%, with the partition 2.48%, limit 2.4%, MISS
+   VSS band 1.50%, 10.5 mV at place12176 (71.7660, 129.6000 um), limit 1.9%, ok
+   ir-partition-pins: negative case failed as it must
+
+``make flat-timing`` (func and scan_shift at SS and FF):
+
+::
+
+   flat-timing: func slow setup WNS -35.9 ps, limit 0.0 ps, MISS
+   flat-timing: func slow hold WNS 0.5 ps, limit 0.0 ps, ok
+   flat-timing: func fast hold WNS -7.9 ps, limit 0.0 ps, MISS
+   flat-timing: scan_shift slow setup WNS 96.8 ps, limit 0.0 ps, ok
+   flat-timing: scan_shift fast hold WNS -7.9 ps, limit 0.0 ps, MISS
+   flat-timing: 20 scan inputs, 20 chain heads found, 0 misses
+   flat-timing: negative case failed as it must
+
+The worst setup paths run from the top's ``p0_tx_ready`` to
+``p3_tx_ready`` pins into each partition's ``u_tx.fifo_count[4]`` (-34.0 to
+-35.9 ps), then the partitions' own read-engine path (-33.0 ps). The worst
+hold path runs from ``u_port2/u_remap.fc_remap_rdata[4]`` into the band's
+``u_fc_map.remap_rdata[22]`` (-7.9 ps): the partition's views and the top's
+sign-off do not show it.
+
+``make flat-clocks``:
+
+::
+
+   flat-clocks: func slow clk_core insertion 610.2 ps, limit 600.0 ps, MISS
+   flat-clocks: func slow clk_core skew 174.6 ps, limit 100.0 ps, MISS
+   flat-clocks: func slow clk_core skew over registers alone 117.3 ps
+   flat-clocks: func slow clk_core port-register skew 48.4 ps, limit 35.0 ps, MISS
+   flat-clocks: func slow clk_fabric skew 265.4 ps, limit 100.0 ps, MISS
+   flat-clocks: func fast clk_core insertion 407.2 ps, limit 600.0 ps, ok
+   flat-clocks: func fast clk_core skew 130.0 ps, limit 100.0 ps, MISS
+   flat-clocks: func fast clk_core port-register skew 36.7 ps, limit 35.0 ps, MISS
+   flat-clocks: negative case failed as it must
+
+``make slvt-share``: 1,275 of 232,595 cells SLVT (0.55%; 0.58% a
+partition, 0.41% the band) against 35%; its negative case failed as it
+must.
+
+Not run on t13: top drc, top lvs (``tool:`` row), the top's placement,
+grid, macros, structure, size, sdc, constrained and exceptions checks, and
+``make scan-sim-top``.

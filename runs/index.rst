@@ -132,6 +132,10 @@ Date       Level       Stage          WNS (ps) TNS (ps)  Hold  Overflow  DRC    
 2026-12-25 ilkn_port   ECO pass 3     -44.4    n/r       +4.5  n/r       4,643  n/r          `final p18e2 <2026-12-25-final-partition-and-top-t13.rst>`_ (p18e3, after its repairs; route of its changed and marker nets, not taken)
 2026-12-25 ilkn_port   final          -33.1    -649      -3.2  n/r       892    9,029        `final p18e2 <2026-12-25-final-partition-and-top-t13.rst>`_ (p18e2, final stage's extraction)
 2026-12-25 ilkn_port   sign-off       -33.1    -647      -3.2  n/r       884    6,693        `final p18e2 <2026-12-25-final-partition-and-top-t13.rst>`_ (p18e2, whole run: FAIL on port-register skew)
+2026-12-25 ilkn_switch clock tree     +5.0     n/r       -1.9  n/r       n/r    n/r          `final p18e2 <2026-12-25-final-partition-and-top-t13.rst>`_ (t13, p18e2 views)
+2026-12-25 ilkn_switch global route   -1.2     n/r       +1.7  259       n/r    66,189       `final p18e2 <2026-12-25-final-partition-and-top-t13.rst>`_ (t13)
+2026-12-25 ilkn_switch final          -12.2    -96       -0.2  n/r       523    66,189       `final p18e2 <2026-12-25-final-partition-and-top-t13.rst>`_ (t13, ECO off)
+2026-12-25 ilkn_switch sign-off       -12.2    -94       -0.2  n/r       524    n/r          `final p18e2 <2026-12-25-final-partition-and-top-t13.rst>`_ (t13, groups: slack, electrical, clocks, routing, parasitics, corners, power, ir)
 ========== =========== ============== ======== ========= ===== ========= ====== ============ ==========================
 
 n/r: not reached at that stage (hold is judged after the clock tree, DRC
