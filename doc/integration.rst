@@ -673,5 +673,9 @@ their derated typical Liberty.
      - bench ``test=bist`` in t3 sign-off
    * - Hand-off views
      - written
-     - None written yet. The partition's views of p4 exist
-     -
+     - Written under ``build/handoff`` for both levels (GDS, LEF, netlist,
+       Liberty and SPEF at SS, TT and FF, SDC of both modes), not committed;
+       every port arc of each level's SS and FF Liberty within 0.01 ps of its
+       routed database; the negative case (the slow view against the fast
+       layout) fails as it must
+     - p18e2 and t13, ``make handoff``

@@ -274,6 +274,18 @@ sign-off do not show it.
 partition, 0.41% the band) against 35%; its negative case failed as it
 must.
 
-Not run on t13: top drc, top lvs (``tool:`` row), the top's placement,
-grid, macros, structure, size, sdc, constrained and exceptions checks, and
-``make scan-sim-top``.
+A further group, ``signoff run signoff/ilkn_switch.toml --only
+placement,grid,macros,structure,size,sdc,constrained,exceptions -j 3`` with
+its own ``--out``, passed size, placement, structure, grid and macros; its
+sdc, constrained and exceptions checks were still running when this record
+was written.
+
+Not run on t13: top drc, top lvs (``tool:`` row) and ``make
+scan-sim-top``.
+
+``make handoff`` wrote both levels' views under ``build/handoff`` (the
+first attempt, with the earlier ``TOP_ECO=on`` default, began the top's ECO
+stage and was stopped; the second ran with ``TOP_ECO=off``). Every port arc
+of each level's SS and FF Liberty agreed with its routed database within
+0.01 ps (tolerance 1 ps), and the partition's negative case (the slow view
+against the fast layout) failed as it must.
