@@ -459,24 +459,24 @@ The workload gives far more. Under the bench's workload run the kit's typical
 macro view draws 6.19 mW a buffer macro and 4.50 mW a table, where the
 specification counts 2.5 mW. The ``power`` and ``ir`` sign-off checks add the
 specification's 2.5 mW to each macro's view, so they count no less than it
-does. On the route-stage database of partition p18 the ``power`` check reads
-103.29 mW at TT (69.80 mW of it in the eight macros), and the ``ir`` check
-0.470% on VDD and 0.492% on VSS against the partition's 0.5%. The project's
+does. On the final database of partition p18e2 the ``power`` check reads
+103.45 mW at TT (69.80 mW of it in the eight macros), and the ``ir`` check
+0.470% on VDD and 0.496% on VSS against the partition's 0.5%. The project's
 ``make power-ir`` counts each macro at its view's power alone. On the same
-database it reads 87.31 mW and a drop of 0.452% on VDD and 0.501% on VSS. On
-t12 with p18's route stage it gives 81.74 mW for the top's own cells and
-tables and 430.98 mW for the block, about 4.9 W/mm2. The top's ``power`` check counts a hardened
+database it reads 87.51 mW and a drop of 0.453% on VDD and 0.505% on VSS,
+which misses. On top t13 with p18e2 it gives 81.93 mW for the top's own
+cells and tables and 431.97 mW for the block, about 4.9 W/mm2. The top's ``power`` check counts a hardened
 partition only at what its Liberty and ``power.macro_mw`` state, and the
 partition's timing model has no power, so the top's configuration gives each
-partition the power of the partition's own sign-off run. On top t12, built on
-p18's route-stage views, the check then reads 509.15 mW: 95.99 mW in the
-top's own cells and tables and 103.29 mW in each partition.
+partition the power of the partition's own sign-off run. On top t13, built on
+p18e2's views, the check then reads 509.94 mW: 96.14 mW in the top's own
+cells and tables and 103.45 mW in each partition.
 
 The drop at the top is judged by the project's own check
 ``ir-partition-pins`` and not by the ``ir`` sign-off check. OpenROAD's
 analysis ties the pin shapes of a hardened block to one node and draws the
 block's whole current at the middle of each M6 pin shape, so at the top a
-partition's current passes one or two vias of each strap (9.04% on t12 in
+partition's current passes one or two vias of each strap (9.05% on t13 in
 signoff 1.6d, 9.06% on t3). The
 check reads the top's final database and the IR runs of both levels. It
 turns each partition's M6 pins into plain wires of the top and loads them at
@@ -485,10 +485,10 @@ run draws there. The top's cells and tables keep their power, and the bumps
 and layer resistances are those of the sign-off run. Adding the two worst
 drops is pessimistic, because the top's worst pin and the partition's worst
 cell do not lie at one place. The check needs the sign-off ``ir`` runs of
-both levels on the same layouts. On t12 with p18's route stage it reads 2.47%
-on VSS at ``u_port2``'s southwest pins (1.98% on the top's metal and the
-partition's 0.49%) and 2.31% on VDD, so VSS misses the 2.4% by 0.07 points
-(run record ``runs/2026-12-25-eco-and-top-power.rst``).
+both levels on the same layouts. On t13 with p18e2 it reads 2.48% on VSS at
+``u_port2``'s southwest pins (1.98% on the top's metal and the partition's
+0.50%) and 2.31% on VDD, so VSS misses the 2.4% by 0.08 points (run record
+``runs/2026-12-25-final-partition-and-top-t13.rst``).
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
