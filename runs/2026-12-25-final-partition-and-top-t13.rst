@@ -276,9 +276,8 @@ must.
 
 A further group, ``signoff run signoff/ilkn_switch.toml --only
 placement,grid,macros,structure,size,sdc,constrained,exceptions -j 3`` with
-its own ``--out``, passed size, placement, structure, grid and macros; its
-sdc, constrained and exceptions checks were still running when this record
-was written.
+its own ``--out``, passed all eight (sdc after 36 minutes: 12 exceptions,
+1,148 excepted endpoints, 3 multicycle paths).
 
 Not run on t13: top drc, top lvs (``tool:`` row) and ``make
 scan-sim-top``.

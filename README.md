@@ -53,7 +53,7 @@ typical-only Liberty derated by 10%, so it is an estimate.
 | Partition port-register skew | within 44.4 ps of the mean (plan: 35 ps) | 46.2 ps at SS on p18e2, 32 of 1,357 port registers over; 40.4 ps at TT, 37.3 ps at FF | `signoff run` on p18e2 |
 | Top global-route overflow | 0 | 259 on t13, not located on it; on t11 (also 259) nearly all lay on the two clock trunk branches on M5 over the southern partitions, where the partitions leave no capacity (t8: 250; t3: 7,222) | `make route-grt-top` (t13, t11) |
 | Top routing | 0 router markers | 523 after the route stage's eleven rounds on t13 (108 min at twelve threads), its ECO off; sign-off's routing check counts 524, 452 of them in the band at x 160 to 200 um, y 80 to 120 um (405 at x 160 to 180 um) (t11: 294 after its route stage, 1,112 after its ECO's route) | `make final-top` and `signoff run --only routing` (t13) |
-| Top sign-off | SIGNOFF PASS | not finished: on t13 parasitics, corners and power pass, clocks pass (port-register skew 14.5 ps at SS); slack, electrical and routing open; ir fails (9.05%, `tool:` row); drc (28 markers in 5 judged rules on 190 of 946 windows on t10e) and lvs (`tool:` row) not run on t13; placement, grid, macros, structure and size pass on t13 in a group of their own; sdc, constrained and exceptions pass on t4, and their run on t13 did not finish before this commit; levels rests on the partition's run, which fails | `signoff run signoff/ilkn_switch.toml --only ...` on t13, t10e and t4 |
+| Top sign-off | SIGNOFF PASS | not finished: on t13 parasitics, corners and power pass, clocks pass (port-register skew 14.5 ps at SS); slack, electrical and routing open; ir fails (9.05%, `tool:` row); drc (28 markers in 5 judged rules on 190 of 946 windows on t10e) and lvs (`tool:` row) not run on t13; placement, grid, macros, structure, size, sdc, constrained and exceptions pass on t13 in a group of their own; levels rests on the partition's run, which fails | `signoff run signoff/ilkn_switch.toml --only ...` on t13 and t10e |
 | Top setup and hold | met at SS and FF | t13: setup -12.2 ps SS in func on 23 endpoints (-93.8 ps in all), worst `u_arbiter.grant_history_valid[2][2]` into `u_arbiter.passed[0][5]`; hold -0.2 ps FF on one arbiter scan input, met at SS and TT; 22 slew pins at SS, 1 at TT and 1 at FF. t11 (the RTL before `8e2f019`): setup -8.0 ps, hold met, 63 slew pins at SS | `signoff run signoff/ilkn_switch.toml --only slack,electrical` on t13 and t11 |
 | Top static IR drop | 1.9% on the top, 2.4% with the partition | misses on VSS: 1.98% on the top's metal at `u_port2`'s pins, 2.48% with the partition's own 0.50%; VDD 1.84% and 2.31% at `u_port2`; the band 1.62% on VDD and 1.50% on VSS (t3 with p4: 1.80% and 2.94%); sign-off's `ir` reads 9.05% on t13, where its analysis draws each partition's whole current at the middle of its pin shapes (`tool:` row) | `make ir-partition-pins` (t13 with p18e2, on their sign-off runs) |
 | Flat timing of the assembled block | met at SS and FF | setup -35.9 ps SS in func (TNS -4,169 ps), the top's `pN_tx_ready` pins through the partitions' `tx_ready` into `u_tx.fifo_count[4]`, then the partitions' own read-engine path at -33.0 ps; hold -7.9 ps FF in func and scan_shift (TNS -31.0 ps), `u_port2`'s `u_remap.fc_remap_rdata[4]` into the band's `u_fc_map.remap_rdata[22]`, a path that neither level's sign-off times, then the partitions' own -3.2 ps; hold met at SS; scan_shift meets setup; the scan-input paths are excepted in func, proven in the same session (20 scan inputs, 20 chain heads) | `make flat-timing` (t13 with p18e2) |
@@ -106,7 +106,7 @@ Open, each with its figure in the table above or in `signoff/pending`:
   overflows (259).
 - No whole `signoff run` of the top has finished on this machine; its checks run in groups with
   `--only` and their own `--out`. On t13 drc was not run (last run on t10e, a top of the RTL
-  before `8e2f019`), and sdc, constrained and exceptions did not finish (last passed on t4). Its lvs stays a `tool:` row, last seen running out of memory on
+  before `8e2f019`). Its lvs stays a `tool:` row, last seen running out of memory on
   t3's layout, and was not tried again on a layout that is still not clean.
 - The top's sign-off `ir` check draws each partition's whole current at one node (`tool:` row),
   still in signoff 1.6d (9.05% on t13); `make ir-partition-pins` stands in, and misses on VSS at
