@@ -132,8 +132,9 @@ is closed.
    in which ``rx_ready`` is high is closed by a filler end word with the
    error flag, and ``RX_TRUNCATED`` counts it. A word that arrives after
    exactly 64 such cycles is still appended to the burst. Cycles with
-   ``rx_ready`` low neither count nor restart the count, and no cycle counts
-   while the start word waits for admission. Later words of that burst
+   ``rx_ready`` low neither count nor restart the count. While a start word
+   is held for admission the count restarts, and it counts again from the
+   last cycle in which the start word is held. Later words of that burst
    (without ``start``) are discarded up to and including its end word, and
    ``RX_DISCARDED`` counts them.
 6. An end word with ``rx_bytes`` of 0 or above 32 closes the burst with the
