@@ -54,15 +54,15 @@ $(TOP)/5_2_route.odb: $(TOP)/5_2_route.hash $(TOP)/5_1_grt.odb
 	@sed 's/^/route-top: /' $(TOP)/5_2_route.rpt
 
 # Last repair on the routed database
-# Routing rounds after the repair. The router's last rounds on the top take about ten minutes each
-# for a few markers (t6: 152 to 123 in three), so the ECO stops earlier than the route.
-TOP_ECO_ROUNDS ?= 8
+# Routing rounds of the stage. The router's last rounds on the top take seven to ten minutes each.
+TOP_ECO_ROUNDS ?= 10
+# TOP_ECO=route, the default, repairs nothing and routes the routed database on, keeping its wires
+# (t13r: 523 to 232 markers in eleven rounds and 55 minutes, setup -12.2 to -11.5 ps at SS).
 # TOP_ECO=on repairs setup and hold on the routed database and routes again the nets that it changed
 # and the signal nets that markers name (t10e: 110 to 92 markers, hold met; t11: 294 to 1,112).
-# TOP_ECO=off, the default, passes the routed database on unrepaired, as for t13 (523 markers,
-# setup -12.2 ps at SS and hold -0.2 ps at FF at sign-off) and for t7 to t9, whose ECO routes did
-# not converge.
-TOP_ECO ?= off
+# TOP_ECO=off passes the routed database on unrepaired, as for t13 (523 markers, setup -12.2 ps at
+# SS and hold -0.2 ps at FF at sign-off) and for t7 to t9, whose ECO routes did not converge.
+TOP_ECO ?= route
 
 $(TOP)/5_3_eco.hash: FORCE
 	$(call hash,$(TOP_BACKEND) flow/lib/droute.tcl flow/ilkn_switch/eco.tcl $(TOP_SDC),$(THREADS) $(TOP_ECO_ROUNDS) $(TOP_ECO))

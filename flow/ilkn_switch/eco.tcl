@@ -56,7 +56,26 @@ if {$::env(FLOW_ECO) eq "off"} {
     write_db $build/5_3_eco.odb
     exit
 }
-if {$::env(FLOW_ECO) ne "on"} { error "eco: FLOW_ECO is '$::env(FLOW_ECO)', not on or off" }
+
+# TOP_ECO=route repairs nothing and routes the routed database on for more rounds. Every wire stays,
+# and the router works only where markers lie. Run on the partition's routed database in a session
+# of its own, thirteen such rounds took p18e2 from 892 to 409 markers, with 1,182 after the first.
+if {$::env(FLOW_ECO) eq "route"} {
+    set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+    detailed_route_on_routed $build/5_3_eco.log -droute_end_iter $::env(FLOW_ROUTE_ROUNDS) \
+        -output_drc $build/5_3_eco_drc.rpt -verbose 1
+    set violations [detailed_route_num_drvs]
+    puts "eco: $violations violations after routing on"
+    write_db $build/5_3_eco.odb
+    extract_routed $build/5_3_eco.spef
+    report_slack after
+    report_corners $build/5_3_eco.rpt $corners
+    set handle [open $build/5_3_eco.rpt a]
+    puts $handle "router_violations $violations"
+    close $handle
+    exit
+}
+if {$::env(FLOW_ECO) ne "on"} { error "eco: FLOW_ECO is '$::env(FLOW_ECO)', not on, route or off" }
 
 # Repair needs a routed database whose nets all connect: the incremental global route rebuilds each
 # touched net from its wires, and a net cut by open markers stops it (RSZ-0074). Above this many router
