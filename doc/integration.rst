@@ -567,8 +567,9 @@ Current figures
 
 Each figure names its run. The partition's power, drop, slack and views come
 from p18e2, the final database of the present RTL, and the top's power,
-drop and slack from top t13, built on p18e2's views (run record
-``runs/2026-12-25-final-partition-and-top-t13.rst``). The other
+drop and slack from top t13r, built on p18e2's views (run records
+``runs/2026-12-25-final-partition-and-top-t13.rst`` and
+``runs/2026-12-25-top-routed-on.rst``). The other
 figures come from partition p4 and top t3 (run record *Partition p4 and top
 t3*, ``runs/2026-12-21-partition-p4-top-t3.rst``). The top t3 was built on
 p4's views. Its sign-off checks were run in groups, and
@@ -609,16 +610,16 @@ their derated typical Liberty.
      - t3, ``make cts-top``
    * - ``clk_core`` insertion and skew over the assembled block, SS
      - 600 ps, 100 ps
-     - 610.5 ps, 197.1 ps (112.0 ps over the registers alone)
-     - t3 with p4, ``make own-checks``
+     - 610.1 ps, 174.6 ps (117.3 ps over the registers alone)
+     - t13r with p18e2, ``make flat-clocks``
    * - Port-register skew over the assembled block, SS
      - 35 ps
-     - 66.8 ps
-     - t3 with p4, ``make own-checks``
+     - 48.4 ps
+     - t13r with p18e2, ``make flat-clocks``
    * - Setup slack at SS, hold slack at FF, top
      - 0
-     - -12.2 ps (``u_arbiter``), -0.2 ps (an arbiter scan input)
-     - t13 sign-off, slack
+     - -11.5 ps (``u_arbiter``), -0.4 ps (an arbiter scan input)
+     - t13r sign-off, slack
    * - Setup slack at SS, hold slack at FF, partition
      - 0
      - -33.1 ps (read engine into a macro's read address), -3.2 ps
@@ -629,9 +630,9 @@ their derated typical Liberty.
      - t3 sign-off, timing
    * - Flat setup slack at SS and hold slack at FF, ``func``
      - 0
-     - -166.4 ps (``scan_in[15]`` into a partition's first scan flop),
-       -13.6 ps
-     - t3 with p4, ``make own-checks``
+     - -35.9 ps (``pN_tx_ready`` into a partition's transmit count),
+       -8.0 ps (``u_port2``'s remap read data into the band)
+     - t13r with p18e2, ``make flat-timing``
    * - Static IR drop, partition, VDD and VSS
      - 0.5%
      - 0.470%, 0.496% at 103.45 mW, with 2.5 mW added to each macro's view
@@ -639,12 +640,12 @@ their derated typical Liberty.
    * - Static IR drop, top, VDD and VSS
      - 1.9%
      - 9.05%, 8.70%, with each partition's whole current drawn at one node
-     - t13 sign-off ``ir`` (on p18e2's views)
+     - t13r sign-off ``ir`` (on p18e2's views)
    * - Static IR drop at the partitions' pins, top's metal and with the
        partition's own drop, VDD and VSS
      - 1.9%, 2.4%
      - 1.84% and 2.31%, 1.98% and 2.48% (``u_port2``)
-     - t13 with p18e2, ``make ir-partition-pins``
+     - t13r with p18e2, ``make ir-partition-pins``
    * - Power under the bench's workload run, partition
      -
      - 103.45 mW at TT, 69.80 mW of it in the eight macros (8.72 mW a
@@ -654,19 +655,19 @@ their derated typical Liberty.
      -
      - 509.94 mW at TT: 96.14 mW in the top's own cells and tables, 103.45 mW
        in each partition as its own run gives it
-     - t13 sign-off ``power`` (on p18e2's views)
+     - t13r sign-off ``power`` (on p18e2's views)
    * - Power under the bench's workload run, block
      -
-     - 431.97 mW (about 0.62 A at 0.7 V), 87.51 mW a partition, each macro
+     - 431.98 mW (about 0.62 A at 0.7 V), 87.51 mW a partition, each macro
        at its typical view's power alone (6.19 mW a buffer macro, 4.50 mW a
        table)
-     - ``make power-ir``, t13 with four partitions of p18e2
+     - ``make power-ir``, t13r with four partitions of p18e2
    * - Scan chain lengths
      -
-     - 2,082 or 2,083 flops in each of chains 0 to 15, 1,944, 1,944 and
-       1,945 in chains 16 to 18, 257 in chain 19, 39,410 in all, every chain
+     - 2,083 or 2,084 flops in each of chains 0 to 15, 2,036, 2,036 and
+       2,037 in chains 16 to 18, 257 in chain 19, 39,698 in all, every chain
        shifting
-     - t3 with p4, ``make scan-sim-top``
+     - t13 with p18e2, ``make scan-sim-top``
    * - BIST run with traffic in flight, start to the poll that saw it end
      -
      - about 6,100 ``clk_core`` cycles, passing
@@ -678,4 +679,4 @@ their derated typical Liberty.
        every port arc of each level's SS and FF Liberty within 0.01 ps of its
        routed database; the negative case (the slow view against the fast
        layout) fails as it must
-     - p18e2 and t13, ``make handoff``
+     - p18e2 and t13r, ``make handoff``

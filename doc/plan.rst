@@ -464,11 +464,11 @@ does. On the final database of partition p18e2 the ``power`` check reads
 0.470% on VDD and 0.496% on VSS against the partition's 0.5%. The project's
 ``make power-ir`` counts each macro at its view's power alone. On the same
 database it reads 87.51 mW and a drop of 0.453% on VDD and 0.505% on VSS,
-which misses. On top t13 with p18e2 it gives 81.93 mW for the top's own
-cells and tables and 431.97 mW for the block, about 4.9 W/mm2. The top's ``power`` check counts a hardened
+which misses. On top t13r with p18e2 it gives 81.94 mW for the top's own
+cells and tables and 431.98 mW for the block, about 4.9 W/mm2. The top's ``power`` check counts a hardened
 partition only at what its Liberty and ``power.macro_mw`` state, and the
 partition's timing model has no power, so the top's configuration gives each
-partition the power of the partition's own sign-off run. On top t13, built on
+partition the power of the partition's own sign-off run. On top t13r, built on
 p18e2's views, the check then reads 509.94 mW: 96.14 mW in the top's own
 cells and tables and 103.45 mW in each partition.
 
@@ -476,7 +476,7 @@ The drop at the top is judged by the project's own check
 ``ir-partition-pins`` and not by the ``ir`` sign-off check. OpenROAD's
 analysis ties the pin shapes of a hardened block to one node and draws the
 block's whole current at the middle of each M6 pin shape, so at the top a
-partition's current passes one or two vias of each strap (9.05% on t13 in
+partition's current passes one or two vias of each strap (9.05% on t13 and t13r in
 signoff 1.6d, 9.06% on t3). The
 check reads the top's final database and the IR runs of both levels. It
 turns each partition's M6 pins into plain wires of the top and loads them at
@@ -485,10 +485,11 @@ run draws there. The top's cells and tables keep their power, and the bumps
 and layer resistances are those of the sign-off run. Adding the two worst
 drops is pessimistic, because the top's worst pin and the partition's worst
 cell do not lie at one place. The check needs the sign-off ``ir`` runs of
-both levels on the same layouts. On t13 with p18e2 it reads 2.48% on VSS at
-``u_port2``'s southwest pins (1.98% on the top's metal and the partition's
-0.50%) and 2.31% on VDD, so VSS misses the 2.4% by 0.08 points (run record
-``runs/2026-12-25-final-partition-and-top-t13.rst``).
+both levels on the same layouts. On t13 and on t13r, each with p18e2, it
+reads 2.48% on VSS at ``u_port2``'s southwest pins (1.98% on the top's metal
+and the partition's 0.50%) and 2.31% on VDD, so VSS misses the 2.4% by
+0.08 points (run records ``runs/2026-12-25-final-partition-and-top-t13.rst``
+and ``runs/2026-12-25-top-routed-on.rst``).
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

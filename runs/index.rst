@@ -136,6 +136,10 @@ Date       Level       Stage          WNS (ps) TNS (ps)  Hold  Overflow  DRC    
 2026-12-25 ilkn_switch global route   -1.2     n/r       +1.7  259       n/r    66,189       `final p18e2 <2026-12-25-final-partition-and-top-t13.rst>`_ (t13)
 2026-12-25 ilkn_switch final          -12.2    -96       -0.2  n/r       523    66,189       `final p18e2 <2026-12-25-final-partition-and-top-t13.rst>`_ (t13, ECO off)
 2026-12-25 ilkn_switch sign-off       -12.2    -94       -0.2  n/r       524    n/r          `final p18e2 <2026-12-25-final-partition-and-top-t13.rst>`_ (t13, groups: slack, electrical, clocks, routing, parasitics, corners, power, ir)
+2026-12-25 ilkn_switch sign-off       n/r      n/r       n/r   n/r       34     n/r          `routed on <2026-12-25-top-routed-on.rst>`_ (t13, drc alone: deck markers in 8 judged rules; lvs alone: 28 shorts)
+2026-12-25 ilkn_port   routed on      n/r      n/r       n/r   n/r       409    n/r          `routed on <2026-12-25-top-routed-on.rst>`_ (probe: p18e2 routed on for thirteen rounds, not taken)
+2026-12-25 ilkn_switch final          -11.5    -87       -0.4  n/r       232    66,189       `routed on <2026-12-25-top-routed-on.rst>`_ (t13r, t13 routed on for eleven rounds)
+2026-12-25 ilkn_switch sign-off       -11.5    -86       -0.4  n/r       270    n/r          `routed on <2026-12-25-top-routed-on.rst>`_ (t13r, groups as t13; drc alone 14 in 3 rules; lvs alone 20 shorts)
 ========== =========== ============== ======== ========= ===== ========= ====== ============ ==========================
 
 n/r: not reached at that stage (hold is judged after the clock tree, DRC

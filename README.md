@@ -10,7 +10,7 @@ port partition `ilkn_port` is hardened once and placed four times around the top
 band. The block has 40 two-port 128x64 macros: eight buffer macros in each partition and the eight
 calendar tables in the band.
 
-![Routed top level (t13): four partitions around the band, calendar tables at its ends](runs/pictures/ilkn_switch_route_t13.png)
+![Routed top level (t13r): four partitions around the band, calendar tables at its ends](runs/pictures/ilkn_switch_route_t13r.png)
 
 ![Routed partition ilkn_port (p18e2): eight buffer macros along the north edge, paired by slice](runs/pictures/ilkn_port_route_p18e2.png)
 
@@ -30,12 +30,14 @@ routing the whole partition again (`PORT_ECO_PASSES=2`, the default), with its w
 (run records [2026-12-24-receive-calendar-repair](runs/2026-12-24-receive-calendar-repair.rst),
 [2026-12-25-eco-and-top-power](runs/2026-12-25-eco-and-top-power.rst) and
 [2026-12-25-final-partition-and-top-t13](runs/2026-12-25-final-partition-and-top-t13.rst)).
-The top is t13, built on p18e2's views with eleven rounds of detailed routing and its ECO stage
-switched off (`TOP_ECO=off`, the default), with its sign-off checks run in groups
-(`--only slack,electrical,clocks,routing,parasitics,corners,power,ir`) and the own checks on
-t13 with p18e2 (same run record). Rows that name p16e3, t11, t10e, t9, t8, t4 or t3 are of the
-RTL before `8e2f019`, whose layouts stand for the present design only where the row says so: top
-drc, lvs and the scan shift were not run on t13. Slow-corner slack rests on the macro's
+The top is t13r, built on p18e2's views: t13's route stage of eleven rounds, routed on for eleven
+more rounds without repairs by its ECO stage (`TOP_ECO=route`, the default), with its sign-off
+checks run in groups (`--only slack,electrical,clocks,routing,parasitics,corners,power,ir`, and
+drc and lvs each alone) and the own checks on t13r with p18e2 (run record
+[2026-12-25-top-routed-on](runs/2026-12-25-top-routed-on.rst)). The top's placement, grid,
+macros, structure, size, sdc, constrained and exceptions checks ran on t13, whose cells, nets and
+placement t13r keeps. Rows that name p16e3, t11, t10e, t9, t8, t4 or t3 are of the RTL before
+`8e2f019`, whose layouts stand for the present design only where the row says so. Slow-corner slack rests on the macro's
 typical-only Liberty derated by 10%, so it is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -49,17 +51,17 @@ typical-only Liberty derated by 10%, so it is an estimate.
 | Partition setup and hold | met at SS and FF | setup -33.1 ps SS (`u_read_engine.grant_queue_in[0]` into a slice-3 macro's read address, 53 endpoints, -647.3 ps in all; the `tx_ready` paths from -26.5 ps), met at TT (+79.8 ps) and FF; hold -3.2 ps FF (2 scan-input endpoints), met at SS and TT; 88 slew pins at SS, 51 at TT, 77 at FF | `signoff run signoff/ilkn_port.toml` on p18e2 |
 | Partition routing | 0 router markers | 892 router markers after the second ECO pass's ten rounds of routing the whole partition again (677 after the first, 378 at the route stage); sign-off's routing check counts 884, its lvs traces 94 shorts and its deck finds 18 markers in judged rules on the 36 windows that it ran. A third pass that routes only its changed and marker nets (`PORT_ECO_PASSES=3`) ended at 4,643 | `make final-port` and `signoff run` (p18e2); `make views-port PORT_ECO_PASSES=3` (p18e3) |
 | Partition static IR drop | 0.5% | sign-off `ir` passes: 0.470% (VDD) and 0.496% (VSS) at 103.45 mW; `make power-ir` reads 0.453% and 0.505% at 87.51 mW, each macro at its view's power alone, and misses on VSS | `signoff run` and `make power-ir`'s partition part on p18e2 |
-| Power at the workload | (no limit; plan estimate 180 mW) | partition 103.45 mW at TT, 69.80 mW of it in the macros with the locked 2.5 mW added to each macro's view (p18e2, sign-off `power`); block 509.94 mW by the top's sign-off `power` on t13 with each partition at that 103.45 mW (`power.macro_mw.ilkn_port` in the top's configuration, since the check otherwise counts a partition at 0 W) and 96.14 mW in the top's own cells and tables; `make power-ir` gives 431.97 mW, 87.51 mW a partition and 81.93 mW in the top's own cells and tables, each macro at its view's power alone (6.19 mW a buffer macro, 4.50 mW a table) | `signoff run --only power` (p18e2, t13); `make power-ir` (t13 with p18e2) |
+| Power at the workload | (no limit; plan estimate 180 mW) | partition 103.45 mW at TT, 69.80 mW of it in the macros with the locked 2.5 mW added to each macro's view (p18e2, sign-off `power`); block 509.94 mW by the top's sign-off `power` on t13r with each partition at that 103.45 mW (`power.macro_mw.ilkn_port` in the top's configuration, since the check otherwise counts a partition at 0 W) and 96.14 mW in the top's own cells and tables; `make power-ir` gives 431.98 mW, 87.51 mW a partition and 81.94 mW in the top's own cells and tables, each macro at its view's power alone (6.19 mW a buffer macro, 4.50 mW a table) | `signoff run --only power` (p18e2, t13r); `make power-ir` (t13r with p18e2) |
 | Partition port-register skew | within 44.4 ps of the mean (plan: 35 ps) | 46.2 ps at SS on p18e2, 32 of 1,357 port registers over; 40.4 ps at TT, 37.3 ps at FF | `signoff run` on p18e2 |
 | Top global-route overflow | 0 | 259 on t13, not located on it; on t11 (also 259) nearly all lay on the two clock trunk branches on M5 over the southern partitions, where the partitions leave no capacity (t8: 250; t3: 7,222) | `make route-grt-top` (t13, t11) |
-| Top routing | 0 router markers | 523 after the route stage's eleven rounds on t13 (108 min at twelve threads), its ECO off; sign-off's routing check counts 524, 452 of them in the band at x 160 to 200 um, y 80 to 120 um (405 at x 160 to 180 um) (t11: 294 after its route stage, 1,112 after its ECO's route) | `make final-top` and `signoff run --only routing` (t13) |
-| Top sign-off | SIGNOFF PASS | not finished: on t13 parasitics, corners and power pass, clocks pass (port-register skew 14.5 ps at SS); slack, electrical and routing open; ir fails (9.05%, `tool:` row); drc (28 markers in 5 judged rules on 190 of 946 windows on t10e) and lvs (`tool:` row) not run on t13; placement, grid, macros, structure, size, sdc, constrained and exceptions pass on t13 in a group of their own; levels rests on the partition's run, which fails | `signoff run signoff/ilkn_switch.toml --only ...` on t13 and t10e |
-| Top setup and hold | met at SS and FF | t13: setup -12.2 ps SS in func on 23 endpoints (-93.8 ps in all), worst `u_arbiter.grant_history_valid[2][2]` into `u_arbiter.passed[0][5]`; hold -0.2 ps FF on one arbiter scan input, met at SS and TT; 22 slew pins at SS, 1 at TT and 1 at FF. t11 (the RTL before `8e2f019`): setup -8.0 ps, hold met, 63 slew pins at SS | `signoff run signoff/ilkn_switch.toml --only slack,electrical` on t13 and t11 |
-| Top static IR drop | 1.9% on the top, 2.4% with the partition | misses on VSS: 1.98% on the top's metal at `u_port2`'s pins, 2.48% with the partition's own 0.50%; VDD 1.84% and 2.31% at `u_port2`; the band 1.62% on VDD and 1.50% on VSS (t3 with p4: 1.80% and 2.94%); sign-off's `ir` reads 9.05% on t13, where its analysis draws each partition's whole current at the middle of its pin shapes (`tool:` row) | `make ir-partition-pins` (t13 with p18e2, on their sign-off runs) |
-| Flat timing of the assembled block | met at SS and FF | setup -35.9 ps SS in func (TNS -4,169 ps), the top's `pN_tx_ready` pins through the partitions' `tx_ready` into `u_tx.fifo_count[4]`, then the partitions' own read-engine path at -33.0 ps; hold -7.9 ps FF in func and scan_shift (TNS -31.0 ps), `u_port2`'s `u_remap.fc_remap_rdata[4]` into the band's `u_fc_map.remap_rdata[22]`, a path that neither level's sign-off times, then the partitions' own -3.2 ps; hold met at SS; scan_shift meets setup; the scan-input paths are excepted in func, proven in the same session (20 scan inputs, 20 chain heads) | `make flat-timing` (t13 with p18e2) |
-| Flat clock insertion and skew; port registers | 600 ps and 100 ps; 35 ps | insertion 610.2 ps SS, 407.2 ps FF; skew 174.6 ps SS and 130.0 ps FF with the macros, which are clocked early by design (117.3 and 91.1 ps over the registers alone); port registers 48.4 ps SS and 36.7 ps FF; `clk_fabric` 9.3 ps over the registers at SS, 265.4 ps with the tables' write clocks; all miss but insertion at FF | `make flat-clocks` (t13 with p18e2, SS and FF) |
-| SLVT share of cells | at most 35% | 0.55% of the assembled block (0.58% a partition, 0.41% the band) | `make slvt-share` (t13 with p18e2) |
-| Scan shift through every chain | all chains shift | 20 chains, 39,410 flops | `make scan-sim-top` (t3) |
+| Top routing | 0 router markers | 232 on t13r after eleven rounds of routing on (55 min at twelve threads) from the route stage's 523 (108 min); sign-off's routing check counts 270 (t13: 524), 204 of them in the band at x 160 to 200 um, y 80 to 120 um, and traces 131 shorts (t11: 1,112 after an ECO route that took the marker nets' wires off) | `make final-top` and `signoff run --only routing` (t13r, t13) |
+| Top sign-off | SIGNOFF PASS | not finished: on t13r parasitics, corners, power (509.94 mW) and clocks (port-register skew 14.5 ps at SS) pass; slack, electrical, routing, drc (14 markers in 3 judged rules on 190 of 946 windows; t13: 34 in 8) and lvs (20 traced shorts, VDD to VSS among them; t13: 28) open; ir fails (9.05%, `tool:` row); placement, grid, macros, structure, size, sdc, constrained and exceptions pass on t13 in a group of their own; levels rests on the partition's run, which fails | `signoff run signoff/ilkn_switch.toml --only ...` on t13r and t13 |
+| Top setup and hold | met at SS and FF | t13r: setup -11.5 ps SS in func on 21 endpoints (-86.3 ps in all), worst `u_arbiter.grant_history_valid[2][2]` into `u_arbiter.passed[0][5]`; hold -0.4 ps FF on one arbiter scan input, met at SS and TT; 22 slew pins at SS, 1 at TT and 1 at FF (t13: -12.2 ps and -0.2 ps). t11 (the RTL before `8e2f019`): setup -8.0 ps, hold met, 63 slew pins at SS | `signoff run signoff/ilkn_switch.toml --only slack,electrical` on t13r, t13 and t11 |
+| Top static IR drop | 1.9% on the top, 2.4% with the partition | misses on VSS: 1.98% on the top's metal at `u_port2`'s pins, 2.48% with the partition's own 0.50%; VDD 1.84% and 2.31% at `u_port2`; the band 1.62% on VDD and 1.50% on VSS (t3 with p4: 1.80% and 2.94%); sign-off's `ir` reads 9.05% on t13r, where its analysis draws each partition's whole current at the middle of its pin shapes (`tool:` row) | `make ir-partition-pins` (t13r with p18e2, on their sign-off runs) |
+| Flat timing of the assembled block | met at SS and FF | setup -35.9 ps SS in func (TNS -4,150 ps), the top's `pN_tx_ready` pins through the partitions' `tx_ready` into `u_tx.fifo_count[4]`, then the partitions' own read-engine path at -33.0 ps; hold -8.0 ps FF in func and scan_shift (TNS -31.3 ps), `u_port2`'s `u_remap.fc_remap_rdata[4]` into the band's `u_fc_map.remap_rdata[22]`, a path that neither level's sign-off times, then the partitions' own -3.2 ps; hold met at SS; scan_shift meets setup; the scan-input paths are excepted in func, proven in the same session (20 scan inputs, 20 chain heads) | `make flat-timing` (t13r with p18e2) |
+| Flat clock insertion and skew; port registers | 600 ps and 100 ps; 35 ps | insertion 610.1 ps SS, 407.2 ps FF; skew 174.6 ps SS and 130.0 ps FF with the macros, which are clocked early by design (117.3 and 91.1 ps over the registers alone); port registers 48.4 ps SS and 36.6 ps FF; `clk_fabric` 9.3 ps over the registers at SS, 265.6 ps with the tables' write clocks; all miss but insertion at FF | `make flat-clocks` (t13r with p18e2, SS and FF) |
+| SLVT share of cells | at most 35% | 0.55% of the assembled block (0.58% a partition, 0.41% the band) | `make slvt-share` (t13r with p18e2) |
+| Scan shift through every chain | all chains shift | 20 chains, 39,698 flops, at the top with the partition's netlist linked in (4 chains, 8,333 flops, in the partition alone); each negative case fails | `make scan-sim-port scan-sim-top` (t13 with p18e2) |
 | Partition starting utilization | 54% | 53.7% | `make floorplan-figures` |
 | Outlines | die area at most 14,381 um2 (partition) and 88,801 um2 (top), the project's own goal from the outline at RTL freeze, not the specification's; 2:1 as specified | 14,380 um2 and 88,801 um2, 2.001 | `make floorplan-port floorplan-top` |
 | Size | the requirements' estimate: about 24,000 instances a partition, 17,000 at the top, 113,000 as placed | partition 48,954 instances at global route (p18; its final database's 189,949 include fill); top 54,674 at global route (t12), the four partitions among them; block 250,486 as placed (four partitions and the top's own 54,670) | run record [2026-12-24-receive-calendar-repair](runs/2026-12-24-receive-calendar-repair.rst) |
@@ -75,11 +77,11 @@ Closed: the RTL of both levels, frozen, with fourteen bench runs, coverage and m
 levels in CI (30 of 30 mutants caught at the top); memory BIST shown to find stuck-at, address and
 coupling faults on RTL and netlists; the four-state simulation; the flow to GDS at both levels as
 make stages, with a routed-database ECO stage at each level; the top's band (global-route overflow
-from 7,222 to none in the band on t8 and t9, and a top route stage that converges to 167 markers in eleven rounds on t9); the top's read-back path given two cycles on a bench assertion that `make bench-read-select` shows failing on a broken core; one clock tree for the band (clocks pass on t11, port-register skew 13.7 ps; t13: clocks pass, 14.5 ps); the top grid's V6 cut pitch (no V6 spacing fault left in t4's deck run);
+from 7,222 to none in the band on t8 and t9, and a top route stage that converges to 167 markers in eleven rounds on t9); the top's read-back path given two cycles on a bench assertion that `make bench-read-select` shows failing on a broken core; one clock tree for the band (clocks pass on t11, port-register skew 13.7 ps; t13r: clocks pass, 14.5 ps); the top grid's V6 cut pitch (no V6 spacing fault left in t4's deck run);
 the own checks (scan shift, flat timing with its proven scan-input exception, flat clocks, SLVT,
 floorplan figures, the top's drop at the partitions, the hand-off views, power and the partition's
-drop under the workload), each seen to fail on its negative case (on t13 with p18e2 for all but
-the scan shift and the floorplan figures); the hand-off views by `make handoff`.
+drop under the workload), each seen to fail on its negative case (on t13r with p18e2 for all but
+the scan shift, run on t13, and the floorplan figures); the hand-off views by `make handoff`.
 
 Open, each with its figure in the table above or in `signoff/pending`:
 - Neither level routes clean. The partition (p18e2) leaves 892 markers after its second ECO pass
@@ -89,6 +91,10 @@ Open, each with its figure in the table above or in `signoff/pending`:
   (378 markers at the route stage, 677 and 892 after the passes). A third pass that routes only
   the nets that it changed (`PORT_ECO_PASSES=3`) ended at 4,643 on p18, after the router's
   retries took the wires off three scan-enable nets, so the final database comes from the second.
+  Routed on without changes for thirteen rounds, in a probe on p18e2's database, the markers
+  fell from 892 to 409, 207 of them within 2 um of `u_bank0_slice1`'s lowest pins. The
+  partition's flow has no such stage yet, since a new partition database means building the top
+  again.
 - The partition misses setup by 33.1 ps at SS (53 endpoints) and hold by 3.2 ps at FF (2 scan
   inputs), and its port-register skew is 46.2 ps at SS against 44.4 ps (32 of 1,357 registers),
   so its sign-off run fails. The worst setup path runs from the read engine into a slice-3 macro's
@@ -97,20 +103,21 @@ Open, each with its figure in the table above or in `signoff/pending`:
   reads its constraints before its extraction (plan, section Partition port budgets). Changing
   that order runs the ECO passes again. Of the slew misses (88 pins at SS), 26 are the scan-enable
   inputs of the BIST's expected-data registers; the others were not traced on this layout.
-- The top (t13) misses setup by 12.2 ps at SS on 23 endpoints, the five worst in the arbiter
-  (`u_arbiter.grant_history_valid[2][2]` into `u_arbiter.passed[0]`; sign-off's report lists no
-  others), and hold by 0.2 ps at FF on one arbiter scan input; 22 pins miss the slew limit at SS. Its ECO stage was
-  switched off: on t11 the ECO repaired -54.4 ps in the crossbar's output selects, but its route
-  of the changed and marker nets went from 294 to 1,112 markers. t13's route stage leaves 523
-  markers, 452 of sign-off's 524 in the band at x 160 to 200 um. The global route still
-  overflows (259).
+- The top (t13r) misses setup by 11.5 ps at SS on 21 endpoints, the worst in the arbiter
+  (`u_arbiter.grant_history_valid[2][2]` into `u_arbiter.passed[0]`), and hold by 0.4 ps at FF
+  on one arbiter scan input; 22 pins miss the slew limit at SS. Its ECO stage repairs nothing by
+  default and routes the routed top on (`TOP_ECO=route`): on t11 the repairing ECO mended
+  -54.4 ps in the crossbar's output selects, but its route of the changed and marker nets went
+  from 294 to 1,112 markers. Routed on, t13's 523 markers fell to 232 in eleven rounds, and
+  sign-off counts 270, 204 of them in the band at x 160 to 200 um, with 131 traced shorts, most
+  of them between VDD or VSS and signal nets on M3. The global route still overflows (259).
 - No whole `signoff run` of the top has finished on this machine; its checks run in groups with
-  `--only` and their own `--out`. On t13 drc was not run (last run on t10e, a top of the RTL
-  before `8e2f019`). Its lvs stays a `tool:` row, last seen running out of memory on
-  t3's layout, and was not tried again on a layout that is still not clean.
+  `--only` and their own `--out`. Its lvs, a `tool:` row while the top's tracing outgrew the
+  machine's memory, now runs in 615 s and 5.9 GB with the partitions traced to their pins, and
+  traces 20 shorts on t13r (VDD to VSS among them), at the band's router markers.
 - The top's sign-off `ir` check draws each partition's whole current at one node (`tool:` row),
-  still in signoff 1.6d (9.05% on t13); `make ir-partition-pins` stands in, and misses on VSS at
-  `u_port2`'s southwest pins: 1.98% on the top's metal against 1.9%, 2.48% with the partition's own 0.50% against 2.4% (t13 with p18e2).
+  still in signoff 1.6d (9.05% on t13r); `make ir-partition-pins` stands in, and misses on VSS at
+  `u_port2`'s southwest pins: 1.98% on the top's metal against 1.9%, 2.48% with the partition's own 0.50% against 2.4% (t13r with p18e2).
   The top's sign-off `power` check counts a hardened partition at 0 W unless `power.macro_mw`
   names it, so the top's configuration gives the partition's own sign-off power (103.45 mW on
   p18e2), a figure that must follow the partition's latest run by hand.
@@ -118,11 +125,11 @@ Open, each with its figure in the table above or in `signoff/pending`:
   103.45 mW), but `make power-ir`'s partition part, which counts each macro at its view's power
   alone (49.56 mW in the macros, 37.96 mW in the rest, against sign-off's 69.80 mW and
   33.65 mW), reads 0.505% on VSS at `clkbuf_3_3_0_clk_core`, a miss of 0.005 points.
-- The assembled block (t13 with p18e2) misses flat setup by 35.9 ps at SS on the path from the
-  top's `pN_tx_ready` pins into each partition's transmit count, and flat hold by 7.9 ps at FF
+- The assembled block (t13r with p18e2) misses flat setup by 35.9 ps at SS on the path from the
+  top's `pN_tx_ready` pins into each partition's transmit count, and flat hold by 8.0 ps at FF
   on `u_port2`'s remap read data into the band, a crossing that neither level's sign-off times.
-  Flat insertion (610.2 ps at SS), register skew (117.3 ps at SS) and port-register skew
-  (48.4 ps at SS, 36.7 ps at FF) miss; the trunk gained a branch to the band's one tap, and its
+  Flat insertion (610.1 ps at SS), register skew (117.3 ps at SS) and port-register skew
+  (48.4 ps at SS, 36.6 ps at FF) miss; the trunk gained a branch to the band's one tap, and its
   buffers were not spread along it.
 - The band's table BIST writes all rows before it reads them, so an address fault that copies
   a write into a higher row goes unseen (documented in [doc/verification.rst](doc/verification.rst)).
@@ -146,7 +153,7 @@ partition reached the end of its route stage in 92 minutes (run record
 [2026-12-23-rebuild-and-bridge](runs/2026-12-23-rebuild-and-bridge.rst)); its two ECO passes,
 each routing the whole partition again, took 120 and 134 minutes on p18, its whole sign-off run
 65 minutes beside the top's flow, and the top's flow 143 minutes on t13 (route stage 108 minutes,
-ECO off), beside other runs. The top's `signoff run` is started with one job
+ECO off), beside other runs, and its ECO stage routing on 55 minutes (t13r). The top's `signoff run` is started with one job
 (`SIGNOFF_TOP_JOBS=1`), since with routing, drc and lvs side by side it outgrew the machine's 47 GB;
 its checks can also run in groups with `--only` and their own `--out`.
 
@@ -161,7 +168,9 @@ port's driving cell), the netlist, SPEF for each corner (sign-off's extraction; 
 set, so the three are equal) and the SDC of each mode, and compares every port arc of each Liberty
 view with the routed database at SS and FF, within 1 ps. The views are not committed. On p18e2 and
 t13 every arc agreed within 0.01 ps, and the negative case (the slow view against the fast layout)
-failed as it must (run record [2026-12-25-final-partition-and-top-t13](runs/2026-12-25-final-partition-and-top-t13.rst)).
+failed as it must (run record [2026-12-25-final-partition-and-top-t13](runs/2026-12-25-final-partition-and-top-t13.rst));
+the top's views written again from t13r agreed within 0.01 ps too (run record
+[2026-12-25-top-routed-on](runs/2026-12-25-top-routed-on.rst)).
 
 Stage targets: `make synth-port floorplan-port place-port cts-port grt-port route-port final-port
 gds-port views-port` for the partition (`make rc-fit-port` fits the partition's wire estimates to
