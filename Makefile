@@ -187,15 +187,15 @@ ci-flow: $(PORT)/3_1_place_global.odb
 	@grep -E "^(check|PASS|FAIL)" $(PORT)/check_floorplan_ci.log
 
 # Continuous integration: function checks with coverage and mutants at both levels, the partition's
-# flow through global placement, early sign-off at both levels, the floorplan check and the
-# four-state simulation
+# flow through global placement, early sign-off at both levels, the floorplan check, the
+# four-state simulation and the metal-gap check's negative case
 SIGNOFF_JOBS ?= 4
 CI := $(BUILD)/ci
 
 .PHONY: ci ci-function-port ci-function-top ci-early-port ci-early-top
 
-ci: ci-function-port ci-function-top ci-early-port ci-early-top xcheck
-	@echo "ci: 6 passed, 0 failed"
+ci: ci-function-port ci-function-top ci-early-port ci-early-top xcheck metal-gaps-negative
+	@echo "ci: 7 passed, 0 failed"
 
 ci-function-port:
 	signoff run signoff/ilkn_port.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/ilkn_port
@@ -219,7 +219,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-port || status=1; \
 	$(MAKE) --no-print-directory final-top || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	for check in scan-sim-port scan-sim-top xcheck bench-read-select bench-repairs own-checks ir-partition-pins power-ir handoff; do \
+	for check in scan-sim-port scan-sim-top xcheck bench-read-select bench-repairs own-checks metal-gaps ir-partition-pins power-ir handoff; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	echo "signoff: finished, status $$status"; exit $$status

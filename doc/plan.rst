@@ -909,7 +909,8 @@ Own checks
 ----------
 
 The sign-off command does not judge the assembled block flat, nor trace scan
-chains. The project's own checks cover that, each with a negative case that
+chains, and its ``drc`` check does not see every metal gap (below). The
+project's own checks cover that, each with a negative case that
 must fail, and each fails when it can't run.
 
 =================== ================================= =============================================
@@ -944,7 +945,24 @@ Read select         the bridge core's assertion stops ``bench-read-select``
                     moves ``read_select`` at the
                     edge before ``ack_rdata`` takes
                     the table word
+Metal gaps          no gap on M2 to M7 below the      ``metal-gaps``
+                    layer's least spacing (18 nm on
+                    M2 and M3, 24 nm on M4 and M5,
+                    32 nm on M6 and M7), over the
+                    whole GDS of each level
 =================== ================================= =============================================
+
+Sign-off's ``drc`` check runs the flow's ASAP7 KLayout deck on some windows of
+a large die (36 of the partition's 168 in p18e2's sign-off run). The deck's
+M2.S.1 and M3.S.1 drop every spacing marker that touches an edge shorter than
+36 nm, and its other M2 and M3 spacing rules filter by edge length in the same
+way, so a gap at a line end, a via pad or a notch can pass it; on M4 to M7 it
+measures spacing along one axis with the projection metric. ``metal-gaps``
+stands in for those gaps: it reads the whole GDS with KLayout and holds every
+gap on each routing layer, between shapes and inside one shape, to the layer's
+least spacing with the Euclidean metric and no filter on edge length. It does
+not measure the deck's larger values for short edges (25 to 31 nm on M2 and
+M3), nor M1, which holds the cells' own layout.
 
 Flat timing excepts in func exactly the paths from the ``scan_in`` ports to
 the SI pins that they reach, since those pins carry data only while
