@@ -1,6 +1,6 @@
 # Partition back end
 
-.PHONY: cts-port grt-port route-port final-port gds-port eco-port rc-fit-port
+.PHONY: cts-port grt-port route-port final-port gds-port eco-port route-on-port rc-fit-port
 
 cts-port: $(PORT)/4_cts.odb
 grt-port: $(PORT)/5_1_grt.odb
@@ -111,14 +111,29 @@ $(PORT)/5_5_eco.odb: $(PORT)/5_5_eco.hash $(PORT)/5_4_eco.odb
 
 eco-port: $(PORT)/5_3_eco.odb
 
-# Fill, extraction and the final report, from the last ECO pass's database
+# The last ECO pass's database
 PORT_ROUTED := $(if $(filter 3,$(PORT_ECO_PASSES)),$(PORT)/5_5_eco.odb,$(if $(filter 2,$(PORT_ECO_PASSES)),$(PORT)/5_4_eco.odb,$(PORT)/5_3_eco.odb))
 
-$(PORT)/6_final.hash: FORCE
-	$(call hash,$(PORT_BACKEND) flow/ilkn_port/final.tcl $(PORT_SDC),$(THREADS) $(PORT_ECO_PASSES))
+# Routing on: PORT_ROUTE_ON_ROUNDS more rounds of detailed route on the last ECO pass's database,
+# with no repair and every wire kept (flow/ilkn_port/route_on.tcl), so that the router works on the
+# markers that the pass's route of the whole partition left. PORT_ROUTE_ON_ROUNDS=19 routes twenty.
+PORT_ROUTE_ON_ROUNDS ?= 19
 
-$(PORT)/6_final.odb: $(PORT)/6_final.hash $(PORT_ROUTED)
-	$(call run,final-port,FLOW_BUILD=$(PORT) FLOW_ROUTED=$(PORT_ROUTED) $(OPENROAD) flow/ilkn_port/final.tcl,$(PORT)/6_final.log)
+$(PORT)/5_6_route_on.hash: FORCE
+	$(call hash,$(PORT_BACKEND) flow/lib/droute.tcl flow/ilkn_port/route_on.tcl,$(THREADS) $(PORT_ECO_PASSES) $(PORT_ROUTE_ON_ROUNDS))
+
+$(PORT)/5_6_route_on.odb: $(PORT)/5_6_route_on.hash $(PORT_ROUTED)
+	$(call run,route-on-port,FLOW_BUILD=$(PORT) FLOW_ROUTED=$(PORT_ROUTED) FLOW_ROUTE_ON_ROUNDS=$(PORT_ROUTE_ON_ROUNDS) \
+	  $(OPENROAD) flow/ilkn_port/route_on.tcl,$(PORT)/5_6_route_on.log)
+	@sed 's/^/route-on-port: /' $(PORT)/5_6_route_on.rpt
+
+route-on-port: $(PORT)/5_6_route_on.odb
+
+$(PORT)/6_final.hash: FORCE
+	$(call hash,$(PORT_BACKEND) flow/ilkn_port/final.tcl $(PORT_SDC),$(THREADS) $(PORT_ECO_PASSES) $(PORT_ROUTE_ON_ROUNDS))
+
+$(PORT)/6_final.odb: $(PORT)/6_final.hash $(PORT)/5_6_route_on.odb
+	$(call run,final-port,FLOW_BUILD=$(PORT) FLOW_ROUTED=$(PORT)/5_6_route_on.odb $(OPENROAD) flow/ilkn_port/final.tcl,$(PORT)/6_final.log)
 	@sed 's/^/final-port: /' $(PORT)/6_final.rpt
 
 # Stream out with the cell layouts. The macro model has no layout, so its cell may stay empty.
