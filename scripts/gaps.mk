@@ -39,14 +39,15 @@ define gaps_run
 	    echo "metal-gaps $(1): FAILED"; exit 1; fi
 endef
 
-# The negative case: a small GDS with four gaps that the check must find, one of them at a line end
-# that the deck's M3.S.1 drops, and a pair of wires at exactly 18 nm that it must pass
+# The negative case: a small GDS with ten gaps that the check must find, one of them at a line end
+# that the deck's M3.S.1 drops and one on each layer a quarter nanometre under its least spacing,
+# and on each layer a pair of wires at exactly that spacing, which it must pass
 metal-gaps-negative:
 	@mkdir -p $(GAPS_OUT)/negative
 	@python3 scripts/metal_gaps_negative.py write $(GAPS_OUT)/negative/gaps.gds
 	@python3 scripts/metal_gaps.py $(GAPS_OUT)/negative/gaps.gds --layers M2,M3,M4,M5,M6,M7 --out $(GAPS_OUT)/negative \
 	  > $(GAPS_OUT)/negative/check.log 2>&1; status=$$?; \
-	  if [ $$status -ne 1 ] || ! grep -q "^FAIL: metal-gaps 4 places" $(GAPS_OUT)/negative/check.log; then \
-	    tail -5 $(GAPS_OUT)/negative/check.log; echo "metal-gaps: FAILED, the negative case did not fail on its four gaps"; exit 1; fi
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL: metal-gaps 10 places" $(GAPS_OUT)/negative/check.log; then \
+	    tail -5 $(GAPS_OUT)/negative/check.log; echo "metal-gaps: FAILED, the negative case did not fail on its ten gaps"; exit 1; fi
 	@python3 scripts/metal_gaps_negative.py verify $(GAPS_OUT)/negative/gaps.csv
 	@echo "metal-gaps: negative case failed as it must"

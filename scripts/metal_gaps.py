@@ -9,7 +9,8 @@ metric and no filter on edge length: 18 nm on M2 and M3 (M2.S.1 and M3.S.1), 24 
 (M4.S.1 and M5.S.1) and 32 nm on M6 and M7 (M6.S.1 and M7.S.1), the values that the deck's rule
 texts give. Each layer is read flat from the top cell down, so vias and cells count. The larger
 values that the deck gives for short edges (M2.S.2 to M2.S.6 and the like) are not measured here.
-M1 is not measured: it holds the cells' own layout.
+M1 is not measured: it holds the cells' own layout. Nor is a short: shapes of different nets that
+overlap merge into one shape, with no gap between them.
 
 Usage: metal_gaps.py GDS --out DIR [--top CELL] [--layers M2,M3] [--list N]
 

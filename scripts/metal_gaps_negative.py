@@ -12,7 +12,9 @@ The GDS holds these shapes (um):
 - M2, two wires corner to corner, 12 nm by 9 nm apart (15 nm): must be found near (2.006, 0.2045).
 - M2, one shape with a notch 10 nm wide: must be found near (3.1, 0.12).
 - M5, two line ends on one track 20 nm apart, below M5's 24 nm: must be found near (4.0, 0.07).
-- M4, M6 and M7, one wire each, so that every measured layer holds a shape.
+- On each of M2 to M7, two long parallel wires one database unit (0.25 nm) closer than the layer's
+  least spacing, which must be found near (x, 2.0 + 0.5 * k) for the k-th layer, and two at exactly
+  that spacing further along, which must not be found.
 
 verify exits with 0 when each expected place has a gap within 20 nm and no other gap is listed.
 """
@@ -23,7 +25,12 @@ import sys
 
 import klayout.db as db
 
+# Layer, GDS layer, least spacing and width in um
+LAYERS = [("M2", 20, 0.018, 0.018), ("M3", 30, 0.018, 0.018), ("M4", 40, 0.024, 0.024),
+          ("M5", 50, 0.024, 0.024), ("M6", 60, 0.032, 0.032), ("M7", 70, 0.032, 0.032)]
 EXPECTED = [("M3", 0.9255, 0.0), ("M2", 2.006, 0.2045), ("M2", 3.1, 0.12), ("M5", 4.0, 0.07)]
+for k, (name, _, spacing, width) in enumerate(LAYERS):
+    EXPECTED.append((name, 0.5, 2.0 + 0.5 * k + width + (spacing - 0.00025) / 2))
 TOLERANCE_UM = 0.02
 
 
@@ -31,8 +38,7 @@ def write(path):
     layout = db.Layout()
     layout.dbu = 0.00025
     top = layout.create_cell("gaps_negative")
-    layers = {name: layout.layer(number, 0) for name, number in
-              (("M2", 20), ("M3", 30), ("M4", 40), ("M5", 50), ("M6", 60), ("M7", 70))}
+    layers = {name: layout.layer(number, 0) for name, number, _, _ in LAYERS}
 
     def box(name, x1, y1, x2, y2):
         top.shapes(layers[name]).insert(db.DBox(x1, y1, x2, y2))
@@ -48,11 +54,14 @@ def write(path):
         db.DPoint(3.105, 0.05), db.DPoint(3.095, 0.05), db.DPoint(3.095, 0.19), db.DPoint(3.0, 0.19)]))
     box("M5", 3.988, -0.5, 4.012, 0.06)
     box("M5", 3.988, 0.08, 4.012, 0.6)
-    box("M4", 0.0, 1.0, 1.0, 1.024)
-    box("M6", 0.0, 1.0, 1.0, 1.032)
-    box("M7", 0.0, 1.0, 1.0, 1.032)
+    for k, (name, _, spacing, width) in enumerate(LAYERS):
+        y = 2.0 + 0.5 * k
+        box(name, 0.0, y, 1.0, y + width)
+        box(name, 0.0, y + width + spacing - 0.00025, 1.0, y + 2 * width + spacing - 0.00025)
+        box(name, 2.0, y, 3.0, y + width)
+        box(name, 2.0, y + width + spacing, 3.0, y + 2 * width + spacing)
     layout.write(path)
-    print(f"metal-gaps negative: wrote {path} with {len(EXPECTED)} gaps and one pair at 18 nm")
+    print(f"metal-gaps negative: wrote {path} with {len(EXPECTED)} gaps and a pair at the least spacing on each layer")
 
 
 def verify(path):
