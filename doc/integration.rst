@@ -565,11 +565,12 @@ What your chip must provide
 Current figures
 ---------------
 
-Each figure names its run. The partition's power, drop, slack and views come
-from p18e2, the final database of the present RTL, and the top's power,
-drop and slack from top t13r, built on p18e2's views (run records
-``runs/2026-12-25-final-partition-and-top-t13.rst`` and
-``runs/2026-12-25-top-routed-on.rst``). The other
+Each figure names its run. The partition's slack, views and metal gaps come
+from p18e2r, the final database of the present flow, and its power and drop
+from p18e2, the same layout before the routing-on stage. The top's power,
+drop and slack come from top t13r, built on p18e2's views and not built again
+on p18e2r's (run records ``runs/2026-12-25-final-partition-and-top-t13.rst``,
+``runs/2026-12-25-top-routed-on.rst`` and ``runs/2026-12-26-metal-gaps.rst``). The other
 figures come from partition p4 and top t3 (run record *Partition p4 and top
 t3*, ``runs/2026-12-21-partition-p4-top-t3.rst``). The top t3 was built on
 p4's views. Its sign-off checks were run in groups, and
@@ -598,8 +599,8 @@ their derated typical Liberty.
    * - Partition views, mean register arrival from the partition's pin, SS,
        TT, FF
      -
-     - 291.7, 224.7, 186.9 ps
-     - p18e2, ``make views-port``
+     - 298.1, 231.3, 193.3 ps (p18e2: 291.7, 224.7, 186.9 ps)
+     - p18e2r, ``make views-port``
    * - Partition views, minimum and maximum clock tree path, SS
      -
      - 146.5 and 334.5 ps (the macros' early clocks set the minimum)
@@ -622,8 +623,12 @@ their derated typical Liberty.
      - t13r sign-off, slack
    * - Setup slack at SS, hold slack at FF, partition
      - 0
-     - -33.1 ps (read engine into a macro's read address), -3.2 ps
-     - p18e2 sign-off
+     - -32.2 ps (read engine into a macro's read address), -3.2 ps
+     - p18e2r sign-off, slack
+   * - Metal gaps below a layer's least spacing, partition GDS
+     - 0
+     - 15 places (14 on M3, one on M4), each at a router marker
+     - p18e2r, ``make metal-gaps-port``
    * - Setup slack at SS on the top's output ports
      - 0
      - +43.6 ps (``pN_tx_data``)

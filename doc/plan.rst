@@ -770,7 +770,18 @@ extraction and routes only the nets that it changed and those that router
 markers name, keeping every other wire; on p16e3 it changed 66 nets, its route
 converged from 8,606 to 337 markers in ten rounds, and hold stayed met
 (+5.1 ps at FF) with setup at -9.5 ps at SS (run record
-``2026-12-23-partition-p16e3-top-t7``).
+``2026-12-23-partition-p16e3-top-t7``). On p18 the third pass ended at 4,643
+markers, so the default is now two passes (``PORT_ECO_PASSES=2``; run record
+``2026-12-25-final-partition-and-top-t13``).
+
+The routing-on stage (``5_6_route_on``) then routes the last pass's database
+on for twenty rounds (``PORT_ROUTE_ON_ROUNDS=19``). It repairs nothing and
+keeps every wire, so the router works only where markers lie, as the top's
+ECO stage does by default. Every metal gap below a layer's least spacing that
+``make metal-gaps`` found on p18 lies at a router marker of the same database
+(section Own checks). On p18e2 the stage took the markers from 892 to
+253 and the gap places from 96 to 15 (run record
+``2026-12-26-metal-gaps``).
 
 Clock
 -----
@@ -962,7 +973,9 @@ stands in for those gaps: it reads the whole GDS with KLayout and holds every
 gap on each routing layer, between shapes and inside one shape, to the layer's
 least spacing with the Euclidean metric and no filter on edge length. It does
 not measure the deck's larger values for short edges (25 to 31 nm on M2 and
-M3), nor M1, which holds the cells' own layout.
+M3), nor M1, which holds the cells' own layout, nor a short: two shapes of
+different nets that overlap merge into one, which sign-off's ``routing`` and
+``lvs`` checks judge.
 
 Flat timing excepts in func exactly the paths from the ``scan_in`` ports to
 the SI pins that they reach, since those pins carry data only while

@@ -140,6 +140,9 @@ Date       Level       Stage          WNS (ps) TNS (ps)  Hold  Overflow  DRC    
 2026-12-25 ilkn_port   routed on      n/r      n/r       n/r   n/r       409    n/r          `routed on <2026-12-25-top-routed-on.rst>`_ (probe: p18e2 routed on for thirteen rounds, not taken)
 2026-12-25 ilkn_switch final          -11.5    -87       -0.4  n/r       232    66,189       `routed on <2026-12-25-top-routed-on.rst>`_ (t13r, t13 routed on for eleven rounds)
 2026-12-25 ilkn_switch sign-off       -11.5    -86       -0.4  n/r       270    n/r          `routed on <2026-12-25-top-routed-on.rst>`_ (t13r, groups as t13; drc alone 14 in 3 rules; lvs alone 20 shorts)
+2026-12-26 ilkn_port   final          -33.1    -649      -3.2  n/r       892    9,029        `metal gaps <2026-12-26-metal-gaps.rst>`_ (p18e2 built again from an empty build folder; metal-gaps 96 places)
+2026-12-26 ilkn_port   routed on      -32.2    -654      -3.2  n/r       253    9,029        `metal gaps <2026-12-26-metal-gaps.rst>`_ (p18e2r: the routing-on stage, twenty rounds, and the final stage; metal-gaps 15 places)
+2026-12-26 ilkn_port   sign-off       -32.2    -672      -3.2  n/r       21     n/r          `metal gaps <2026-12-26-metal-gaps.rst>`_ (p18e2r, groups: routing, slack, electrical, clocks; drc alone 2 markers; lvs alone 2 shorts)
 ========== =========== ============== ======== ========= ===== ========= ====== ============ ==========================
 
 n/r: not reached at that stage (hold is judged after the clock tree, DRC

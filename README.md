@@ -12,7 +12,7 @@ calendar tables in the band.
 
 ![Routed top level (t13r): four partitions around the band, calendar tables at its ends](runs/pictures/ilkn_switch_route_t13r.png)
 
-![Routed partition ilkn_port (p18e2): eight buffer macros along the north edge, paired by slice](runs/pictures/ilkn_port_route_p18e2.png)
+![Routed partition ilkn_port (p18e2r): eight buffer macros along the north edge, paired by slice](runs/pictures/ilkn_port_route_p18e2r.png)
 
 ## Targets and results
 
@@ -23,14 +23,20 @@ one-hot table read select, and at commit `8e2f019` the receive stage's `rx_ready
 is held and the received calendar's two rows applied at one edge). Bench figures come from
 `signoff run --only bench` on the RTL.
 
-Layout figures come from the RTL of `8e2f019` laid out by the flow of this commit at twelve
-threads, unless a row names an earlier run. The partition is p18e2: ten rounds of detailed routing
-at its route stage and two ECO passes, each reading the extraction again after each repair and
-routing the whole partition again (`PORT_ECO_PASSES=2`, the default), with its whole sign-off run
-(run records [2026-12-24-receive-calendar-repair](runs/2026-12-24-receive-calendar-repair.rst),
+Layout figures come from the RTL of `8e2f019` laid out at twelve threads, unless a row names an
+earlier run. The partition's flow of this commit ends in p18e2r: ten rounds of detailed routing at
+its route stage, two ECO passes, each reading the extraction again after each repair and routing
+the whole partition again (`PORT_ECO_PASSES=2`, the default), and twenty rounds of routing on
+without repairs (`PORT_ROUTE_ON_ROUNDS=19`, the default), measured by the flow's own timer,
+`make metal-gaps-port` and the sign-off groups that its row names (run record
+[2026-12-26-metal-gaps](runs/2026-12-26-metal-gaps.rst)). Rows that name p18e2 are of the same
+layout before the routing-on stage, with its whole sign-off run (run records
+[2026-12-24-receive-calendar-repair](runs/2026-12-24-receive-calendar-repair.rst),
 [2026-12-25-eco-and-top-power](runs/2026-12-25-eco-and-top-power.rst) and
-[2026-12-25-final-partition-and-top-t13](runs/2026-12-25-final-partition-and-top-t13.rst)).
-The top is t13r, built on p18e2's views: t13's route stage of eleven rounds, routed on for eleven
+[2026-12-25-final-partition-and-top-t13](runs/2026-12-25-final-partition-and-top-t13.rst)); p18e2
+was built again from an empty build folder for that record and repeated every figure that the
+flow prints.
+The top is t13r, built on p18e2's views and not built again on p18e2r's: t13's route stage of eleven rounds, routed on for eleven
 more rounds without repairs by its ECO stage (`TOP_ECO=route`, the default), with its sign-off
 checks run in groups (`--only slack,electrical,clocks,routing,parasitics,corners,power,ir`, and
 drc and lvs each alone) and the own checks on t13r with p18e2 (run record
@@ -47,12 +53,13 @@ typical-only Liberty derated by 10%, so it is an estimate.
 | Output rate with `tx_ready` high two cycles in three | at least 60% of cycles | 66.67% | bench `test=rate` |
 | Coverage of lines and branches | at least 90% at each level | 99.7% and 99.7% partition (p18e2's whole sign-off run), 99.1% and 98.8% top | `signoff run` (partition), `signoff run --only coverage` (top) |
 | Memory BIST over all 40 macros | passes, and fails on a faulty macro | passes on RTL and both synthesized netlists; fails with the right status on a faulty buffer macro and a faulty table | bench `test=bist`, `make bench-faults bench-netlist` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL on p18e2, whole run: 22 checks pass (among them bench, coverage, mutants, equiv, rtl, gatesim, structure, placement, grid, macros, parasitics, corners, sdc, constrained, exceptions, goals, power and ir); clocks fails (port-register skew, below); routing (884 markers), drc (18 markers in 7 judged rules on 36 of 168 windows), lvs (94 traced shorts), slack, electrical and record open | `signoff run signoff/ilkn_port.toml` on p18e2 |
-| Partition setup and hold | met at SS and FF | setup -33.1 ps SS (`u_read_engine.grant_queue_in[0]` into a slice-3 macro's read address, 53 endpoints, -647.3 ps in all; the `tx_ready` paths from -26.5 ps), met at TT (+79.8 ps) and FF; hold -3.2 ps FF (2 scan-input endpoints), met at SS and TT; 88 slew pins at SS, 51 at TT, 77 at FF | `signoff run signoff/ilkn_port.toml` on p18e2 |
-| Partition routing | 0 router markers | 892 router markers after the second ECO pass's ten rounds of routing the whole partition again (677 after the first, 378 at the route stage); sign-off's routing check counts 884, its lvs traces 94 shorts and its deck finds 18 markers in judged rules on the 36 windows that it ran. A third pass that routes only its changed and marker nets (`PORT_ECO_PASSES=3`) ended at 4,643 | `make final-port` and `signoff run` (p18e2); `make views-port PORT_ECO_PASSES=3` (p18e3) |
+| Partition sign-off | SIGNOFF PASS | p18e2r, in groups: slack, electrical, clocks (port-register skew, below), routing (21 markers by sign-off's count), drc (2 markers of M4.S.1 on 36 of 168 windows) and lvs (2 traced shorts, VDD and VSS each to one signal net) open; no whole run. p18e2, whole run: SIGNOFF FAIL, 22 checks pass (among them bench, coverage, mutants, equiv, rtl, gatesim, structure, placement, grid, macros, parasitics, corners, sdc, constrained, exceptions, goals, power and ir); clocks fails; routing (884 markers), drc (18 markers in 7 judged rules), lvs (94 traced shorts), slack, electrical and record open | `signoff run signoff/ilkn_port.toml --only ...` on p18e2r; `signoff run signoff/ilkn_port.toml` on p18e2 |
+| Partition setup and hold | met at SS and FF | p18e2r: setup -32.2 ps SS (`u_read_engine.grant_queue_in[0]` into a slice-3 macro's read address, 55 endpoints, -671.7 ps in all), met at TT (+79.7 ps) and FF; hold -3.2 ps FF (2 scan-input endpoints), met at SS and TT; 87 slew pins at SS, 49 at TT, 74 at FF. p18e2: setup -33.1 ps (53 endpoints; the `tx_ready` paths from -26.5 ps), hold -3.2 ps, 88 slew pins at SS | `signoff run --only slack,electrical` on p18e2r; `signoff run` on p18e2 |
+| Partition routing | 0 router markers | p18e2r: 21 markers by sign-off's count, 18 of them between signal nets and VDD or VSS on M3 and M4 and 3 against two macros' M3 obstructions, with 2 traced shorts; the routing-on stage's own report counts 253 after twenty rounds. p18e2: 892 after the second ECO pass's ten rounds of routing the whole partition again (677 after the first, 378 at the route stage), 884 by sign-off's count with 94 traced shorts. A third pass that routes only its changed and marker nets (`PORT_ECO_PASSES=3`) ended at 4,643 | `make route-on-port` and `signoff run --only routing` (p18e2r); `make final-port` and `signoff run` (p18e2); `make views-port PORT_ECO_PASSES=3` (p18e3) |
+| Partition metal gaps | no gap below a layer's least spacing (18 nm on M2 and M3, 24 nm on M4 and M5, 32 nm on M6), over the whole GDS | 15 places on p18e2r: 14 on M3 (smallest 3 nm) and one on M4 (18 nm), each at a metal spacing marker of the routing-on stage; p18e2: 96 places (M2 20, M3 59, M4 8, M5 4, M6 5), smallest 2 nm, each at a router marker | `make metal-gaps-port` (p18e2r, p18e2) |
 | Partition static IR drop | 0.5% | sign-off `ir` passes: 0.470% (VDD) and 0.496% (VSS) at 103.45 mW; `make power-ir` reads 0.453% and 0.505% at 87.51 mW, each macro at its view's power alone, and misses on VSS | `signoff run` and `make power-ir`'s partition part on p18e2 |
 | Power at the workload | (no limit; plan estimate 180 mW) | partition 103.45 mW at TT, 69.80 mW of it in the macros with the locked 2.5 mW added to each macro's view (p18e2, sign-off `power`); block 509.94 mW by the top's sign-off `power` on t13r with each partition at that 103.45 mW (`power.macro_mw.ilkn_port` in the top's configuration, since the check otherwise counts a partition at 0 W) and 96.14 mW in the top's own cells and tables; `make power-ir` gives 431.98 mW, 87.51 mW a partition and 81.94 mW in the top's own cells and tables, each macro at its view's power alone (6.19 mW a buffer macro, 4.50 mW a table) | `signoff run --only power` (p18e2, t13r); `make power-ir` (t13r with p18e2) |
-| Partition port-register skew | within 44.4 ps of the mean (plan: 35 ps) | 46.2 ps at SS on p18e2, 32 of 1,357 port registers over; 40.4 ps at TT, 37.3 ps at FF | `signoff run` on p18e2 |
+| Partition port-register skew | within 44.4 ps of the mean (plan: 35 ps) | 46.0 ps at SS on p18e2r, 31 of 1,357 port registers over, met at TT and FF; p18e2: 46.2 ps at SS, 32 over; 40.4 ps at TT, 37.3 ps at FF | `signoff run --only clocks` on p18e2r; `signoff run` on p18e2 |
 | Top global-route overflow | 0 | 259 on t13, not located on it; on t11 (also 259) nearly all lay on the two clock trunk branches on M5 over the southern partitions, where the partitions leave no capacity (t8: 250; t3: 7,222) | `make route-grt-top` (t13, t11) |
 | Top routing | 0 router markers | 232 on t13r after eleven rounds of routing on (55 min at twelve threads) from the route stage's 523 (108 min); sign-off's routing check counts 270 (t13: 524), 204 of them in the band at x 160 to 200 um, y 80 to 120 um, and traces 131 shorts (t11: 1,112 after an ECO route that took the marker nets' wires off) | `make final-top` and `signoff run --only routing` (t13r, t13) |
 | Top sign-off | SIGNOFF PASS | not finished: on t13r parasitics, corners, power (509.94 mW) and clocks (port-register skew 14.5 ps at SS) pass; slack, electrical, routing, drc (14 markers in 3 judged rules on 190 of 946 windows; t13: 34 in 8) and lvs (20 traced shorts, VDD to VSS among them; t13: 28) open; ir fails (9.05%, `tool:` row); placement, grid, macros, structure, size, sdc, constrained and exceptions pass on t13 in a group of their own; levels rests on the partition's run, which fails | `signoff run signoff/ilkn_switch.toml --only ...` on t13r and t13 |
@@ -80,29 +87,38 @@ make stages, with a routed-database ECO stage at each level; the top's band (glo
 from 7,222 to none in the band on t8 and t9, and a top route stage that converges to 167 markers in eleven rounds on t9); the top's read-back path given two cycles on a bench assertion that `make bench-read-select` shows failing on a broken core; one clock tree for the band (clocks pass on t11, port-register skew 13.7 ps; t13r: clocks pass, 14.5 ps); the top grid's V6 cut pitch (no V6 spacing fault left in t4's deck run);
 the own checks (scan shift, flat timing with its proven scan-input exception, flat clocks, SLVT,
 floorplan figures, the top's drop at the partitions, the hand-off views, power and the partition's
-drop under the workload), each seen to fail on its negative case (on t13r with p18e2 for all but
-the scan shift, run on t13, and the floorplan figures); the hand-off views by `make handoff`.
+drop under the workload, metal gaps over the whole GDS), each seen to fail on its negative case
+(on t13r with p18e2 for all but the scan shift, run on t13, the floorplan figures and the metal
+gaps, whose negative case runs in `make ci`); the hand-off views by `make handoff`.
 
 Open, each with its figure in the table above or in `signoff/pending`:
-- Neither level routes clean. The partition (p18e2) leaves 892 markers after its second ECO pass
-  (sign-off: 884, with 94 traced shorts), 723 of them at x 60 to 140 um and y 0 to 48 um, above
-  the inner-edge `xbar_in_data` pins and under slice 1's and slice 2's pin edges, where p16e3's
-  markers also gathered; the cause is not found. Each ECO pass routes the whole partition again
-  (378 markers at the route stage, 677 and 892 after the passes). A third pass that routes only
-  the nets that it changed (`PORT_ECO_PASSES=3`) ended at 4,643 on p18, after the router's
-  retries took the wires off three scan-enable nets, so the final database comes from the second.
-  Routed on without changes for thirteen rounds, in a probe on p18e2's database, the markers
-  fell from 892 to 409, 207 of them within 2 um of `u_bank0_slice1`'s lowest pins. The
-  partition's flow has no such stage yet, since a new partition database means building the top
-  again.
-- The partition misses setup by 33.1 ps at SS (53 endpoints) and hold by 3.2 ps at FF (2 scan
-  inputs), and its port-register skew is 46.2 ps at SS against 44.4 ps (32 of 1,357 registers),
-  so its sign-off run fails. The worst setup path runs from the read engine into a slice-3 macro's
+- Neither level routes clean. The partition's routing-on stage took p18e2's 892 markers after its
+  second ECO pass to 253 on p18e2r (sign-off: 21, with 2 traced shorts between VDD or VSS and a
+  signal net), 133 of them in the 20 by 16 um bin
+  round the lowest pins of `u_bank0_slice1`'s pin edge (x 60 to 80 um, y 32 to 48 um) and the
+  rest along the band at y 0 to 32 um under slice 1's and slice 2's pin edges; the cause at that
+  corner is not found. Each ECO pass routes the whole partition again (378 markers at the route
+  stage, 677 and 892 after the passes). A third pass that routes only the nets that it changed
+  (`PORT_ECO_PASSES=3`) ended at 4,643 on p18, after the router's retries took the wires off
+  three scan-enable nets, so the routing-on stage starts from the second. The top was not built
+  again on p18e2r's views, whose mean clock arrival is 6.4 ps later than p18e2's in each corner.
+- The partition's GDS has metal gaps below the layers' least spacing: 15 places on p18e2r (14 on
+  M3, down to 3 nm, and one on M4), each at a router marker of the routing-on stage; p18e2 had 96
+  (M2 20, M3 59, M4 8, M5 4, M6 5). Sign-off's `drc` check does not report most of them: it runs
+  the flow's deck on 36 of the partition's 168 windows, and that deck drops M2 and M3 spacing
+  markers that touch an edge shorter than 36 nm. `make metal-gaps` stands in for those gaps over
+  the whole GDS ([doc/plan.rst](doc/plan.rst), section Own checks); it does not measure the deck's
+  larger values for short edges, nor M1, nor shorts, whose shapes merge. The top's GDS, which holds
+  the four partitions', was not measured.
+- The partition (p18e2r) misses setup by 32.2 ps at SS (55 endpoints) and hold by 3.2 ps at FF
+  (2 scan inputs), and its port-register skew is 46.0 ps at SS against 44.4 ps (31 of 1,357
+  registers); p18e2's whole sign-off run failed on the same misses. The worst setup path runs from the read engine into a slice-3 macro's
   read address through a 162.5 ps stage on a long wire; the ECO passes did not reach it, since they
   chased the `tx_ready` paths, which they time 24.5 ps tighter than sign-off because the ECO stage
   reads its constraints before its extraction (plan, section Partition port budgets). Changing
-  that order runs the ECO passes again. Of the slew misses (88 pins at SS), 26 are the scan-enable
-  inputs of the BIST's expected-data registers; the others were not traced on this layout.
+  that order runs the ECO passes again. Of the slew misses (87 pins at SS on p18e2r, 88 on p18e2),
+  26 on p18e2 were the scan-enable inputs of the BIST's expected-data registers; the others were
+  not traced.
 - The top (t13r) misses setup by 11.5 ps at SS on 21 endpoints, the worst in the arbiter
   (`u_arbiter.grant_history_valid[2][2]` into `u_arbiter.passed[0]`), and hold by 0.4 ps at FF
   on one arbiter scan input; 22 pins miss the slew limit at SS. Its ECO stage repairs nothing by
@@ -142,18 +158,18 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow
 through global placement with its constraint, placement and supply checks and the floorplan and scan
-check, `signoff run --early` on the placed partition and on the synthesized top, and the four-state
-simulation (`make xcheck`). It takes about 15 minutes on 15 cores.
+check, `signoff run --early` on the placed partition and on the synthesized top, the four-state
+simulation (`make xcheck`) and the negative case of the metal-gap check (`make metal-gaps-negative`). It takes about 15 minutes on 15 cores.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` at each level and
-then the own checks (`scan-sim-port`, `scan-sim-top`, `xcheck`, `bench-read-select`, `own-checks`, `ir-partition-pins`,
+then the own checks (`scan-sim-port`, `scan-sim-top`, `xcheck`, `bench-read-select`, `own-checks`, `metal-gaps`, `ir-partition-pins`,
 `power-ir`) and `handoff`. It has not yet been run start to end, and its parts add up to more than
-eight hours. Rebuilt from an empty build folder at the default twelve threads, the
-partition reached the end of its route stage in 92 minutes (run record
-[2026-12-23-rebuild-and-bridge](runs/2026-12-23-rebuild-and-bridge.rst)); its two ECO passes,
-each routing the whole partition again, took 120 and 134 minutes on p18, its whole sign-off run
-65 minutes beside the top's flow, and the top's flow 143 minutes on t13 (route stage 108 minutes,
-ECO off), beside other runs, and its ECO stage routing on 55 minutes (t13r). The top's `signoff run` is started with one job
+eight hours. Rebuilt from an empty build folder at the default twelve threads with little else
+running, the partition took 3 hours from synthesis to p18e2's GDS (route stage 46 minutes, ECO
+passes 55 and 61 minutes) and its routing-on stage 92 minutes more (run record
+[2026-12-26-metal-gaps](runs/2026-12-26-metal-gaps.rst)); its whole sign-off run took 65 minutes
+beside the top's flow, and the top's flow 143 minutes on t13 (route stage 108 minutes, ECO off),
+beside other runs, and its ECO stage routing on 55 minutes (t13r). The top's `signoff run` is started with one job
 (`SIGNOFF_TOP_JOBS=1`), since with routing, drc and lvs side by side it outgrew the machine's 47 GB;
 its checks can also run in groups with `--only` and their own `--out`.
 
@@ -170,10 +186,11 @@ view with the routed database at SS and FF, within 1 ps. The views are not commi
 t13 every arc agreed within 0.01 ps, and the negative case (the slow view against the fast layout)
 failed as it must (run record [2026-12-25-final-partition-and-top-t13](runs/2026-12-25-final-partition-and-top-t13.rst));
 the top's views written again from t13r agreed within 0.01 ps too (run record
-[2026-12-25-top-routed-on](runs/2026-12-25-top-routed-on.rst)).
+[2026-12-25-top-routed-on](runs/2026-12-25-top-routed-on.rst)). `make handoff` was not run on
+p18e2r.
 
 Stage targets: `make synth-port floorplan-port place-port cts-port grt-port route-port final-port
-gds-port views-port` for the partition (`make rc-fit-port` fits the partition's wire estimates to
+route-on-port gds-port views-port` for the partition (`make rc-fit-port` fits the partition's wire estimates to
 its final database's extraction and prints them beside the committed ones), and `make synth-top floorplan-top place-top cts-top
 route-grt-top route-top eco-top final-top bumps-top` for the top. Each stage saves its database under
 `build/` and is redone only when the content of its inputs changes. `make pictures pictures-routed`
@@ -194,7 +211,7 @@ Tools that the project needs, used where they are installed:
 | OpenROAD and OpenSTA | floorplan, placement, clock trees, routing, timing, flat timing |
 | Verilator 5 | the bench and the scan shift simulation |
 | Icarus Verilog | the four-state simulation |
-| KLayout | layout pictures and GDS |
+| KLayout, with its Python module for `python3` | layout pictures, GDS and the metal-gap check |
 | ImageMagick | reducing the pictures for the repository |
 | GNU make, Python 3.11, bash | the flow and CI |
 | OpenROAD-flow-scripts' ASAP7 platform under `$FLOW_HOME` | cells, macros, technology |
@@ -207,7 +224,7 @@ Tools that the project needs, used where they are installed:
 | `model/`, `tb/` | reference model and the self-checking top-level testbench |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis, floorplan, power grid, placement, clock tree, routing, fill, GDS and views scripts, by level |
-| `scripts/` | the floorplan and scan check, and the own checks (scan shift, four-state, flat timing and clocks, SLVT, floorplan figures, drop at the partitions' pins, power and partition drop) |
+| `scripts/` | the floorplan and scan check, and the own checks (scan shift, four-state, flat timing and clocks, SLVT, floorplan figures, drop at the partitions' pins, power and partition drop, metal gaps) |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification ([plan](doc/plan.rst)), [interface](doc/interface.rst), [design review](doc/design_review.rst), [integration notes](doc/integration.rst) |
 | `runs/` | the runs table and a record of each run that decided something |
