@@ -189,6 +189,11 @@ lower edge (y 36.472 um). The macro model has no layout, so the GDS holds no
 shape there and ``metal-gaps`` cannot see them. The deck's two M4.S.1
 markers lie at the M4 place, (114.97, 27.25) um.
 
+A fourth run, ``--only drc --seed 4 -j 2`` (749 s), drew the deck's other
+windows, among them the one round (69.039, 36.567) um. It found 2 markers of
+M4.AUX.3 (M4 may not bend) at (117.43, 25.37) and (117.53, 25.37) um, at the
+M4 short between ``VSS`` and ``_04072_``, and no M2 or M3 spacing marker.
+
 The check's own negative case and three hand-made changes of the script were
 also run: with the projection metric, with a limit one database unit lower,
 and with the gaps inside one shape left out (``isolated_check``), the
